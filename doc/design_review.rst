@@ -1,0 +1,103 @@
+Sorong-PCL design review
+========================
+
+The plan was reviewed before the RTL was written by readers who had only the
+requirements and the plan. Each row is a fault that they showed with a
+concrete case, the fix taken into the plan and interface documents, and the
+testbench run or flow run that covers it. Test names are the bench's plusargs
+(see the verification document).
+
+First review
+------------
+
+===  ========  ==============================  ==================================  ==========================
+#    severity  failing case                    fix                                 covered by
+===  ========  ==============================  ==================================  ==========================
+1    high      A 4-octet address from byte     The split cases are a 4-octet       ``test=split``: next word
+               lane 13 has its last octet in   address from lane 13 and a 3- or    at 3 cycles (marked) and
+               the port's next word, which     4-octet one from lane 14. Octet 2   4 cycles (unmarked,
+               comes about 6 cycles later at   is marked only when that word       ``LATE_MARKS``)
+               line rate. Octet 2 leaves       comes within 3 cycles. Otherwise
+               before its mark is known.       the frame leaves unmarked with a
+                                               correct descriptor and is counted.
+2    high      The first FCS bytes of a        The deframer gives ``in_fcs_next``  ``test=fcs``: straddling
+               marked frame whose FCS          with each word whose last frame     FCS with the last word 60
+               straddles two words can be      stays open, so the correction is    cycles later
+               corrected only if the end word  formed in the word that holds the
+               comes within about 10 cycles,   first FCS byte. No time window
+               and a SONET overhead gap is 53  remains.
+               cycles.
+3    medium    Advancing the CRC difference    The correction uses the difference  ``test=fcs``: marked
+               through the word that holds     before the first FCS byte's word,   frames ending in every
+               the FCS gives x^240 where       advanced by a matrix chosen by the  lane, back to back and
+               x^224 is needed, for 3 of 16    number of frame bytes ahead of the  spaced
+               end lanes.                      FCS in that word.
+4    medium    Two packed 11-byte host writes  A host frame starts in lane 0 and   ``test=host``: misaligned
+               in one word both need bank 2    carries one 16-byte command a       host frame and two
+               of both copies in one slot.     word. Other words answer ``ERROR``  commands in one word
+                                               and touch nothing.
+5    medium    The header context is read by   A per-port result register is       ``test=formats``: window
+               the next word at stage 1,       written at stage 7 with a bypass    one word after the address
+               before the lookup result of     into descriptor assembly. The       at spacings 1 to 8
+               stage 7 exists.                 context holds a pending flag only.
+6    medium    A host frame's descriptor       Only tags 0 to 3 get descriptors.   ``test=host``: host and
+               would name port 0, and tag 5    Tags 5 to 7 are dropped, touch no   tag 5 to 7 words in
+               could write port 1's context.   context and are counted.            traffic, counts per port
+7    medium    A core reset discards the word  A frame cut by the reset leaves     ``test=core_reset``
+               that completes a frame's        without end mark or descriptor.
+               header window, and the missing  Words are dropped until each
+               descriptor pairs every later    port's next start. The buffer
+               frame with the wrong one.       manager discards a start followed
+                                               by another start.
+8    medium    A queue set congested before    The traffic manager resends every   ``test=qm_reset``
+               ``qm_rst_n`` is cleared by the  congested queue after
+               sweep and never resent.         ``qm_cong_ready`` rises.
+9    medium    A read and a write of one       The write completes and the read    ``test=review``: reads and
+               bitmap row meet with no rule.   is undefined for that decision.     writes on one row in the
+                                               The FCS follows the mark written.   same cycles
+                                               Listed as an integration risk.
+10   medium    The die had no room for the     The outline is fixed at RTL freeze  freeze floorplan run
+               tree, repair and ECO growth     from the synthesized area and the   (not yet run)
+               (about 52 to 55% after          growth of the first full pass.
+               routing).
+11   medium    The centre of the north edge    The word controls, reset and        ``make ci-flow``
+               falls inside byte lane 9's      ``core_clk`` sit between two        floorplan check (pin
+               input byte.                     whole byte lanes, with the pitch    sides and order)
+                                               set so that ``core_clk`` is at the
+                                               centre.
+12   medium    About 1,200 hold-critical       Hold is repaired with a margin at   each base route's record
+               endpoints against 4% of the     those endpoints, and each base      (no base route yet)
+               instances for the ECO.          route records endpoints under 20
+                                               ps of hold slack and nets over
+                                               1.0 ns of transition.
+===  ========  ==============================  ==================================  ==========================
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found four more cases.
+
+===  ========  ==============================  ==================================  ==========================
+#    severity  failing case                    fix                                 covered by
+===  ========  ==============================  ==================================  ==========================
+13   high      Frame A's descriptor left with  The buffer manager also discards    ``test=core_reset``: A
+               its first word before a core    that port's descriptors received    starting in lane 0 and in
+               reset. After release, B takes   in cycles before the new start's    lane 10
+               A's descriptor and every later  word. The rule also serves when
+               frame on the port is shifted.   no descriptor was sent.
+14   high      Octet stuffing spreads a        Same fix as finding 2:              ``test=fcs``
+               frame's words, so the end word  ``in_fcs_next`` removes the time
+               of a marked frame can come      window.
+               11.5 cycles after the word
+               with its first FCS bytes.
+15   medium    An asynchronous core reset      The flops that drive SRAM address,  RTL structure (no reset
+               near a clock edge can move the  enable and data pins have no        on those flops); not
+               bitmap read address inside the  asynchronous reset, and their       shown by simulation
+               SRAM's setup and hold window    enables are cleared synchronously.
+               and disturb stored bits that
+               are never restored.
+16   medium    A Q.922 address with EA = 0 in  The address ends at octet 2 to 4.   ``test=formats``: EA = 1
+               all four octets starts no       An illegal address is a miss in     in octet 1, EA = 0 in all
+               lookup, so the descriptor has   the normal slot, unmarked and       four octets
+               no defined result.              counted.
+===  ========  ==============================  ==================================  ==========================

@@ -1,0 +1,400 @@
+Sorong-PCL design plan
+======================
+
+Sorong-PCL classifies every frame of the four OC-48c ports of the line chip on
+the way from the HDLC deframers to the ingress buffer manager. It is a
+fixed-latency pipeline: a word presented in cycle n leaves, rewritten in place,
+in cycle n + 13, and every line-port frame that leaves complete gets exactly one
+descriptor. The block is one level, ``sorong_pcl``, in IHP SG13G2 at 115 MHz,
+with twelve SRAM macros. There is no hierarchy in the layout, so flat timing is
+the only timing.
+
+This document is the specification. The ports, registers, host commands and
+the outcome of colliding requests are in the interface document.
+
+Words and frames
+----------------
+
+A word is 16 bytes. Byte lane i is ``in_data[8i+7:8i]``, and lane 0 is the
+first byte on the line. ``in_lane_valid[i]`` marks a lane that holds a frame
+byte, ``in_sof[i]`` the first byte of a frame and ``in_eof[i]`` the last. The
+deframer leaves an empty lane where each flag stood and drops frames under
+eight bytes, so a word holds at most two frame starts and two frame ends, and
+a frame's bytes are contiguous. ``in_port`` gives the port tag.
+
+========  ===================================================================
+tag       meaning
+========  ===================================================================
+0 to 3    line ports, one per OC-48c deframer
+4         host (in-band configuration)
+5 to 7    unused: the word is dropped (its output slot is empty), touches no
+          context and is counted in ``DROPPED_WORDS``
+========  ===================================================================
+
+A line-port frame is an HDLC frame without flags, ending with its four FCS
+bytes (CRC-32, the 32-bit FCS of ITU-T V.42 and RFC 1662, sent low byte
+first). Each port has a mode bit in its ``PORT_CFG`` register that selects
+frame relay (Q.922) or Cisco-HDLC for frames that start after the register is
+written.
+
+Frame relay
+~~~~~~~~~~~
+
+The Q.922 address is two, three or four octets. The EA bit (bit 0) is 0 in
+every octet but the last. Octet 1 carries DLCI bits in its upper six bits, and
+octet 2 carries FECN in bit 3 and BECN in bit 2 in every format.
+
+=======  ==========================  ==========================================
+octets   DLCI bits                   DLCI
+=======  ==========================  ==========================================
+2        o1[7:2], o2[7:4]            10 bits: {o1[7:2], o2[7:4]}
+3        o1[7:2], o2[7:4], o3[7:2]   16 bits: {o1[7:2], o2[7:4], o3[7:2]}
+4        o1[7:2], o2[7:4], o3[7:1],  23 bits: {o1[7:2], o2[7:4], o3[7:1],
+         o4[7:2]                     o4[7:2]}
+=======  ==========================  ==========================================
+
+The address ends at the first octet with EA = 1. It must end no earlier than
+octet 2 and no later than octet 4. An address with EA = 1 in octet 1, or with
+EA = 0 in octets 1 to 4, is illegal. An illegal address is treated as a miss in
+the normal lookup slot (the slot the last address octet would have used, or
+octet 4), the frame is never marked, and ``HEADER_ERRORS`` counts it.
+
+After the address come the control octet (0x03 for UI), an optional pad (0x00),
+the NLPID, and for NLPID 0x80 the SNAP header (three OUI bytes and two PID
+bytes). A frame is recognized when its control is 0x03 and its NLPID is 0xCC
+(IPv4), 0x8E (IPv6) or 0x80 with OUI 00-00-00 or 00-80-C2. Only the bytes
+inside the header window are checked. A frame that is not recognized is still
+looked up and forwarded, and ``HEADER_ERRORS`` counts it (once per frame, also
+when the address is illegal).
+
+Cisco-HDLC
+~~~~~~~~~~
+
+The address is the first byte (0x0F unicast or 0x8F multicast), then the
+control byte (0x00) and the 16-bit protocol type, high byte first. The lookup
+key uses the type. An address or control byte with another value is counted
+in ``HEADER_ERRORS`` and the frame is still looked up. Cisco-HDLC frames are
+never marked.
+
+Header window
+~~~~~~~~~~~~~
+
+The header window is the first ``HEADER_BYTES`` bytes of a frame, or the whole
+frame if it is shorter. ``HEADER_BYTES`` is a parameter of the RTL, 10 to 14,
+set to 12 (see Sizes). The descriptor leaves with the word that holds the last
+byte of the window. The window of a line-port frame completes in the word that
+holds byte number ``HEADER_BYTES`` (counting from 1), or in its end word. The
+per-port header context carries the window bytes seen so far and the parse
+state across words.
+
+Lookup
+------
+
+Key
+~~~
+
+The key is 27 bits: ``{port[1:0], format[1:0], id[22:0]}``.
+
+======  ==================  ===============================================
+format  frames              id
+======  ==================  ===============================================
+0       Q.922, 2 octets     DLCI in id[9:0], upper bits 0
+1       Q.922, 3 octets     DLCI in id[15:0], upper bits 0
+2       Q.922, 4 octets     DLCI in id[22:0]
+3       Cisco-HDLC          protocol type in id[15:0], upper bits 0
+======  ==================  ===============================================
+
+A frame's lookup starts when its address is complete: the last address octet
+for Q.922 (octet 4 if the address is illegal), or byte 4 for Cisco-HDLC. The
+first address that completes in a word goes to lookup lane 0 and the second to
+lookup lane 1. At most two addresses complete in one word.
+
+Hashes
+~~~~~~
+
+Each lookup lane hashes the key four ways into a 9-bit row, one for each of
+its four banks. With ``k0 = key[8:0]``, ``k1 = key[17:9]``, ``k2 = key[26:18]``
+and ``rotl(x, r)`` a left rotation of a 9-bit value by r places::
+
+    row(w) = rotl(k0, a(w)) ^ rotl(k1, b(w)) ^ rotl(k2, c(w)) ^ d(w)
+
+===  ====  ====  ====  =======
+w    a     b     c     d
+===  ====  ====  ====  =======
+0    0     1     2     0x000
+1    3     5     7     0x0F3
+2    6     2     8     0x12D
+3    8     4     1     0x1B6
+===  ====  ====  ====  =======
+
+Table entry
+~~~~~~~~~~~
+
+Each of the eight banks is a 512 x 64 single-port SRAM. Bank w of both lookup
+lanes holds way w of the 2,048-entry circuit table, so each lane has its own
+copy. An entry is 64 bits.
+
+=========  =====================================================
+bits       field
+=========  =====================================================
+63         valid
+62:36      key (27 bits)
+35:24      forward queue
+23:12      reverse queue
+11         FECN enable
+10         BECN enable
+9:7        class
+6:1        unused, written as 0 by convention
+0          parity: the XOR of all 64 bits is 0
+=========  =====================================================
+
+A way hits when its entry is valid, its key equals the frame's key and its
+parity is good. An entry with bad parity whose key matches counts once in
+``PARITY_ERRORS`` and does not hit. When several ways hit (the host wrote one
+key twice), the lowest way wins. A frame with no hit, a frame with an illegal
+address, and every lookup during the table clear is a miss.
+
+The host writes whole entries, parity bit included, so it can plant a parity
+error on purpose.
+
+Result
+~~~~~~
+
+===========  ================================  ==========================
+field        hit                               miss
+===========  ================================  ==========================
+queue        forward queue                     port's default queue
+class        class                             port's default class
+miss         0                                 1
+===========  ================================  ==========================
+
+The port's defaults come from ``PORT_CFG``.
+
+Congestion marking
+~~~~~~~~~~~~~~~~~~
+
+The congestion bitmap holds one bit for each of the 4,096 queues. Queue q is
+bit ``q[3:0]`` of row ``q[11:4]`` of a 256 x 16 two-port SRAM. Each lookup lane
+has a forward copy and a reverse copy, so there are four identical copies,
+written together on ``qm_clk`` through port A and read on ``core_clk`` through
+port B.
+
+A Q.922 frame with a legal address that hits is marked while the bitmap-ready
+flag is set in the core domain:
+
+* FECN is set when the entry's FECN enable is 1 and the forward queue is
+  congested.
+* BECN is set when the entry's BECN enable is 1 and the reverse queue is
+  congested.
+
+Marking ORs the bit into octet 2. A bit that is already set stays set, and the
+frame then counts as marked but its FCS does not change. ``MARKED_FRAMES``
+counts frames with FECN or BECN set by this block.
+
+Split address
+~~~~~~~~~~~~~
+
+A 4-octet address that starts in byte lane 13, or a 3- or 4-octet address that
+starts in byte lane 14, has octet 2 in one word (W) and its last octet in the
+port's next word (X). The lookup result of X is ready only some cycles after X
+arrives, and octet 2 must be rewritten before W leaves. Octet 2 is marked when
+X is presented no more than ``SPLIT_WINDOW`` = 3 cycles after W (W in cycle w,
+X in cycle w + 1, w + 2 or w + 3). If X comes later, the frame leaves unmarked
+with its normal descriptor, and ``LATE_MARKS`` counts it when the frame would
+have been marked. The deframers should send X within the window.
+
+FCS correction
+--------------
+
+The FCS is linear in the frame's bits, so when octet 2 changes by a difference
+byte D, the FCS changes by the CRC of a message that holds D at octet 2's
+position and zeros everywhere else, computed with no initial value and no
+final XOR. We carry that CRC difference forward with the frame and never store
+the frame.
+
+Each port has a 32-bit difference register, cleared at each frame start. In
+the word that holds octet 2, it is loaded with D run through the bytes that
+follow octet 2 in that word. Each later word of the frame that holds 16 frame
+bytes and no FCS byte advances it by 16 zero bytes, one fixed 32 x 32 matrix,
+so the one-cycle loop is short.
+
+The correction is formed in the word that holds the first FCS byte: the
+difference as it stood before that word, advanced by the frame bytes in that
+word ahead of the first FCS byte (a fixed matrix chosen by that count), XORed
+with D's own contribution when octet 2 is in the same word. FCS byte j (j = 0
+to 3, in line order) is XORed with bits ``8j+7:8j`` of the correction. A frame
+that arrives with a bad FCS keeps exactly the same error.
+
+When the FCS straddles two words, the deframer states it in advance:
+``in_fcs_next`` gives the number of FCS bytes (0 to 3) that the port's next word
+holds for the frame that is still open at the end of this word. The first
+FCS bytes are then corrected in this word, and the same correction is stored
+for the port and applied to the remaining FCS bytes in lanes 0 to
+``in_fcs_next - 1`` of the port's next word, however late it comes. When that
+word's end mark is not in lane ``in_fcs_next - 1``, ``FCS_NEXT_ERRORS`` counts
+it and its FCS bytes are corrected as its end mark places them.
+
+Host commands
+-------------
+
+Host frames (tag 4) start in byte lane 0 and carry exactly one 16-byte command
+in each word. Every host word has all 16 lanes valid, a start mark in lane 0 of
+the first word only, and an end mark in lane 15 of the last word only. The
+response is written into the same word and leaves with the fixed latency. A
+host word that breaks this format, or has an unknown opcode, gets the status
+``ERROR`` and touches nothing. A table command during the table clear gets
+``BUSY`` and touches nothing. Host frames get no descriptor. The command
+format and status codes are in the interface document.
+
+A table write goes to the same bank and row of both copies in the host word's
+own slot. A host word carries no line-port frame, so it never takes a read
+away from a lookup. Lookups in words presented after the host word see the new
+entry, and those presented before it see the old one.
+
+Pipeline
+--------
+
+A word presented in cycle n is captured at the end of cycle n (stage 0). Stage
+k works in cycle n + k and the output registers (stage 12) drive the pins in
+cycle n + 13.
+
+=====  ==================================================================
+stage  work
+=====  ==================================================================
+0      input registers at the pins
+1      byte-lane decode, frame segments, port context read
+2      header carry and extraction, address parse, lookup key
+           (per-port header context, one-cycle loop)
+3      four hashes onto the bank address pins
+4      table read into read registers at the bank pins
+5      key compare, parity, way select, bitmap address onto the bitmap pins
+6      bitmap read, captured at the bitmap pins
+7      bit select, FECN and BECN decision, descriptor fields, per-port
+       result register
+8-11   transport to the edge, octet-2 rewrite, CRC difference (per-port
+       one-cycle loop), FCS correction, host response merge
+12     output registers at the pins
+=====  ==================================================================
+
+The descriptor of a frame whose window completes after its address word reads
+the per-port result register, written at stage 7, with a bypass into
+descriptor assembly in the same cycle. The header context only carries a
+pending flag.
+
+The flops that drive SRAM address, enable and data pins have no asynchronous
+reset. Their enables are cleared synchronously, so an asynchronous
+``core_rst_n`` never changes these pins inside the SRAM's setup and hold
+window.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` runs at 115 MHz (8.695 ns) and ``qm_clk`` at 100 MHz. They are
+asynchronous. Only one signal crosses between them in logic: the ``qm_clk``
+side's bitmap-ready flag, through a two-flop synchronizer into ``core_clk``.
+The bitmap macros are the other meeting point (see Bitmap collisions).
+
+Resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``core_rst_n`` is low and for two cycles after it rises, words are not
+accepted, the pipeline is emptied and nothing leaves (``out_valid`` and both
+``descN_valid`` are 0). Taking cycle c as the cycle in which ``core_rst_n``
+rises, the word presented in cycle c + 2 is the first one accepted.
+
+A frame whose start left before the reset leaves without its end mark, and
+without its descriptor if its window had not completed. After the release each
+line port's words are dropped until that port's next start mark. In the word
+with that start, the lanes ahead of the start are emptied. The host port takes
+words again at once.
+
+After the release the core side clears both table copies (512 cycles). During
+the clear every lookup misses, no frame is marked, and host table commands
+answer ``BUSY``. The clear ends at most 520 cycles after the first accepted
+cycle, and ``STATUS.TABLE_BUSY`` shows it. The counters and port registers are
+reset to 0. The ``qm_clk`` side runs on and the bitmaps are kept.
+
+A frame A whose window completed in its first word has its descriptor out
+before the reset. The buffer manager sees A's start and later a new start B
+on the same port with no end between. It must discard A and also every
+descriptor of that port received in cycles before B's word. B's own
+descriptor leaves in B's start word or later, so it is kept. The same rule
+serves when A's window had not completed and no descriptor was sent.
+
+Congestion reset alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+While ``qm_rst_n`` is low, updates are not accepted (``qm_cong_ready`` is 0)
+and the bitmap-ready flag is cleared. After the release the ``qm_clk`` side
+clears all four bitmaps (256 cycles) and then raises ``qm_cong_ready`` and the
+flag. The core side stops marking within three ``core_clk`` cycles of the flag
+falling and starts again after it rises. The update bus carries only changes,
+so the traffic manager must resend every congested queue once
+``qm_cong_ready`` rises after a reset.
+
+Bitmap collisions
+~~~~~~~~~~~~~~~~~
+
+A ``core_clk`` read can meet a ``qm_clk`` write to the same row. We take the
+write as completing, because the macro's ports are independent, and the read
+as undefined for that one decision. The mark that is written into octet 2
+decides the FCS correction, so the frame stays consistent whichever value the
+read returns. The macro's datasheet gives no conflict rule, so this stays an
+open integration risk.
+
+Test
+~~~~
+
+Full scan on eight balanced chains, with the kit's scan flops, clock gates
+whose test enable is ``scan_en``, and reset synchronizers bypassed while
+``test_mode`` is 1. In shift mode both clocks come from the tester at 40 ns in
+phase, so a chain that changes domain has a lockup latch. The SRAMs are
+disabled while ``scan_en`` is 1. ``scan_out`` is tied low in the RTL and the
+chains are stitched in the layout.
+
+Units
+-----
+
+=================  ========================================================
+unit               work
+=================  ========================================================
+header_context     per-port header bytes and parse state, one-cycle loop
+header_extract     two copies: alignment, Q.922 or Cisco-HDLC parse, key
+lookup_lane        two copies: hashes, four table banks, compare, way
+                   select, forward and reverse bitmap reads, mark decision
+rewrite            octet-2 marking, CRC difference, FCS correction, host
+                   response merge
+host_config        host command decode, table writes and reads, port
+                   registers, counters, table clear
+cong_update        ``qm_clk`` domain: update handshake, bitmap clear, writes
+delay_line         13-stage word delay with side bands, gated per stage
+descriptor_out     descriptor channels 0 and 1
+table_bank         SRAM wrapper, RM_IHPSG13_1P_512x64_c2_bm_bist
+bitmap_ram         SRAM wrapper, RM_IHPSG13_2P_256x16_c2_bm_bist
+clock_gate         sg13g2_slgcp_1 wrapper
+sync_2ff           two-flop synchronizer
+reset_sync         reset synchronizer with test bypass
+=================  ========================================================
+
+Sizes
+-----
+
+The macros take 8 x 784.48 x 191.34 plus 4 x 419.95 x 136.97 um2, or
+1.431 mm2. The architecture estimated 0.65 mm2 of cells at synthesis and 15
+to 20% of growth from the tree, repair and scan. At 50% utilization the core
+is then near 4.4 mm2, and with the 1.6 to 1 aspect ratio the die is near
+2,660 x 1,660 um. The outline is fixed at RTL freeze from the measured
+synthesized area and the growth seen in the first full pass.
+
+``HEADER_BYTES`` is 12, the window that holds a 4-octet address, control,
+pad, NLPID and the SNAP header.
+
+About 400 north pins on the 2.66 mm edge give a pitch near 6.5 um. The word
+controls, ``core_rst_n`` and ``core_clk`` sit between byte lanes 8 and 9, and
+the pitch on either side is set so that ``core_clk`` is at the centre.
+
+The static IR drop budget is 3% of 1.2 V per rail (36 mV), all of it for this
+level because it has no hierarchy below it.
