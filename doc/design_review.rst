@@ -52,7 +52,7 @@ First review
 8    medium    A queue set congested before    The traffic manager resends every   ``test=qm_reset``
                ``qm_rst_n`` is cleared by the  congested queue after
                sweep and never resent.         ``qm_cong_ready`` rises.
-9    medium    A read and a write of one       The write completes and the read    ``test=review``: reads and
+9    medium    A read and a write of one       The write completes and the read    ``test=collision``: reads and
                bitmap row meet with no rule.   is undefined for that decision.     writes on one row in the
                                                The FCS follows the mark written.   same cycles
                                                Listed as an integration risk.

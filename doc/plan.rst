@@ -81,7 +81,7 @@ Header window
 
 The header window is the first ``HEADER_BYTES`` bytes of a frame, or the whole
 frame if it is shorter. ``HEADER_BYTES`` is a parameter of the RTL, 10 to 14,
-set to 12 (see Sizes). The descriptor leaves with the word that holds the last
+set to 14 (see Sizes). The descriptor leaves with the word that holds the last
 byte of the window. The window of a line-port frame completes in the word that
 holds byte number ``HEADER_BYTES`` (counting from 1), or in its end word. The
 per-port header context carries the window bytes seen so far and the parse
@@ -389,8 +389,14 @@ is then near 4.4 mm2, and with the 1.6 to 1 aspect ratio the die is near
 2,660 x 1,660 um. The outline is fixed at RTL freeze from the measured
 synthesized area and the growth seen in the first full pass.
 
-``HEADER_BYTES`` is 12, the window that holds a 4-octet address, control,
-pad, NLPID and the SNAP header.
+A window of 12 bytes holds a 4-octet address, control, pad, NLPID and the
+SNAP header, and the plan set ``HEADER_BYTES`` to 12 with 10 to 14 allowed once
+synthesis gave the size. The first synthesis (flow/synth.tcl, slow corner,
+before scan) gave 24,003 logic cells (26,360 with buffers and ties) at 12 and
+24,221 (26,580) at 14. ``HEADER_BYTES`` moves the count by under 1%, so we set
+it to 14, the value nearest the planned 30,000 cells. The design still comes
+about 20% under the planned size, and the planned size is corrected to about
+24,000 logic cells rather than padded.
 
 About 400 north pins on the 2.66 mm edge give a pitch near 6.5 um. The word
 controls, ``core_rst_n`` and ``core_clk`` sit between byte lanes 8 and 9, and

@@ -2,7 +2,7 @@
 package pcl_pkg;
 
   // extracted header length, 10 to 14
-  localparam int HEADER_BYTES = 12;
+  localparam int HEADER_BYTES = 14;
 
   // cycles by which the word with a split address's last octet may follow
   localparam int SPLIT_WINDOW = 3;

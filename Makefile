@@ -1,0 +1,87 @@
+# Sorong-PCL implementation flow
+
+TOP := sorong_pcl
+BUILD ?= build/flow
+SIGNOFF_CONFIG := signoff/sorong_pcl.toml
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+macro_lib = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_$(2).lib $(SRAM_DIR)/lib/$(1)_$(2).lib))
+
+export TOP BUILD RTL_FILES
+export TMPDIR := /tmp
+export FLOW_SDC ?= constraints/func.sdc
+export CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export MACRO_LIBS_SLOW := $(foreach m,$(MACROS),$(call macro_lib,$(m),slow_1p08V_125C))
+export CLOCK_PERIOD_PS := 8695
+
+OPENROAD := openroad -no_init -exit
+FLOW_COMMON := flow/common.tcl constraints/func.sdc
+
+.PHONY: all synth floorplan scan pdn global place ci ci-flow ci-signoff early check-floorplan \
+	check-floorplan-fault placed-image clean-flow
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+global: $(BUILD)/5_global.odb
+place: $(BUILD)/6_placed.odb
+
+$(BUILD)/1_synth.v: flow/synth.tcl design.json $(RTL_FILES)
+	@mkdir -p $(BUILD)/logs
+	yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl > /dev/null
+
+$(BUILD)/2_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/1_synth.v
+	$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl > /dev/null
+
+$(BUILD)/3_scan.odb: flow/scan.tcl $(FLOW_COMMON) $(BUILD)/2_floorplan.odb
+	$(OPENROAD) -log $(BUILD)/logs/3_scan.log flow/scan.tcl > /dev/null
+
+$(BUILD)/4_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/3_scan.odb
+	$(OPENROAD) -log $(BUILD)/logs/4_pdn.log flow/pdn.tcl > /dev/null
+
+$(BUILD)/5_global.odb: flow/global_place.tcl flow/scan_chains.tcl $(FLOW_COMMON) $(BUILD)/4_pdn.odb
+	$(OPENROAD) -log $(BUILD)/logs/5_global.log flow/global_place.tcl > /dev/null
+
+$(BUILD)/6_placed.odb: flow/detail_place.tcl $(FLOW_COMMON) $(BUILD)/5_global.odb
+	$(OPENROAD) -log $(BUILD)/logs/6_placed.log flow/detail_place.tcl > /dev/null
+
+# CI: the flow through global placement and its checks
+ci: ci-signoff ci-flow early check-floorplan
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci-flow: $(BUILD)/5_global.odb constraints/shift.sdc flow/ci_checks.tcl
+	MODE=func STAGE=5_global $(OPENROAD) -log $(BUILD)/logs/ci_func.log flow/ci_checks.tcl > /dev/null
+	MODE=shift STAGE=5_global $(OPENROAD) -log $(BUILD)/logs/ci_shift.log flow/ci_checks.tcl > /dev/null
+	MODE=layout STAGE=4_pdn $(OPENROAD) -log $(BUILD)/logs/ci_layout.log flow/ci_checks.tcl > /dev/null
+	@for mode in func shift; do \
+		if awk '/^sdc read: begin/{on=1} /^sdc read: end/{on=0} on && /WARNING|ERROR/' $(BUILD)/logs/ci_$$mode.log | grep .; then \
+			echo "ci-flow: constraints/$$mode.sdc does not read clean"; exit 1; \
+		fi; \
+	done
+	@echo "ci-flow: passed"
+
+early: $(BUILD)/5_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_global.odb --out $(BUILD)/signoff-early
+
+check-floorplan: $(BUILD)/5_global.odb scripts/check_floorplan.tcl
+	STAGE=5_global $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
+
+# The floorplan check must fail on a pin moved off its place in the north order
+check-floorplan-fault: $(BUILD)/5_global.odb scripts/check_floorplan.tcl
+	! STAGE=5_global FLOORPLAN_FAULT=swap_pins $(OPENROAD) -log $(BUILD)/logs/check_floorplan_fault.log \
+		scripts/check_floorplan.tcl > /dev/null
+	grep -q "north pin order" $(BUILD)/logs/check_floorplan_fault.log
+	@echo "check-floorplan-fault: the check failed on the swapped pins, as it must"
+
+placed-image: $(BUILD)/6_placed.odb flow/image.tcl
+	IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/logs/image.log flow/image.tcl > /dev/null
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,45 @@
+# Sorong-PCL scan shift
+
+# Clocks. The tester drives both at 25 MHz in phase, so paths between them are
+# timed as synchronous and the lockup latches are checked.
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name qm_clk -period 40.0 [get_ports qm_clk]
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.04 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Shift with the reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# The tester holds both resets inactive while it shifts
+set_case_analysis 1 [get_ports {core_rst_n qm_rst_n}]
+
+# Electrical
+set_driving_cell -lib_cell sg13g2_buf_2 [all_inputs]
+set_load 0.015 [all_outputs]
+set_max_transition 1.5 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# Tester budgets, 30% of the period at each end
+set core_inputs [get_ports {in_* scan_in*}]
+set core_outputs [get_ports {out_* desc0_* desc1_* scan_out*}]
+set core_edge [at_mean_arrival core_clk]
+set_input_delay {*}$core_edge -max 12.0 $core_inputs
+set_input_delay {*}$core_edge -min 0.0 $core_inputs
+set_output_delay {*}$core_edge -max 12.0 $core_outputs
+set_output_delay {*}$core_edge -min 0.0 $core_outputs
+
+set qm_inputs [get_ports {qm_cong_valid qm_cong_queue* qm_cong_set}]
+set qm_outputs [get_ports qm_cong_ready]
+set qm_edge [at_mean_arrival qm_clk]
+set_input_delay {*}$qm_edge -max 12.0 $qm_inputs
+set_input_delay {*}$qm_edge -min 0.0 $qm_inputs
+set_output_delay {*}$qm_edge -max 12.0 $qm_outputs
+set_output_delay {*}$qm_edge -min 0.0 $qm_outputs

@@ -1,0 +1,38 @@
+# Power grid: Metal1 rails, Metal5 and TopMetal1 stripes, Metal5 straps over the SRAMs
+source flow/common.tcl
+open_stage 3_scan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid. TopMetal1 stripes are the block's supply pins, and TopMetal2 is
+# left to the chip. The rails join the TopMetal1 stripes through via stacks,
+# because Metal5 runs parallel to them. At this Metal5 offset the stacks stay
+# free; with the stripes on a row boundary pdngen left rows around each stripe
+# unconnected (PDN-0178).
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 75.6 -offset 20.79
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 12.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# SRAM grid. The supply pins VDD!, VDDARRAY! and VSS! run upright on Metal4,
+# and VDD! covers only the bottom fifth of the macro, so the Metal5 straps
+# are close enough to cross both VDD! and VDDARRAY! in every orientation.
+define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -halo 2.0 -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 15.0 -offset 4.0 -spacing 5.3
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage 4_pdn

@@ -1,0 +1,13 @@
+# Base stepping: the frozen flow's own databases and constraints
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/9_final.odb"
+gds = "build/flow/9_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
