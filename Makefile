@@ -51,7 +51,8 @@ $(BUILD)/6_placed.odb: flow/detail_place.tcl $(FLOW_COMMON) $(BUILD)/5_global.od
 	$(OPENROAD) -log $(BUILD)/logs/6_placed.log flow/detail_place.tcl > /dev/null
 
 # CI: the flow through global placement and its checks
-ci: ci-signoff ci-flow early check-floorplan
+ci: ci-signoff ci-flow early check-floorplan check-floorplan-fault
+	@echo "ci: 5 passed, 0 failed"
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
@@ -70,8 +71,9 @@ ci-flow: $(BUILD)/5_global.odb constraints/shift.sdc flow/ci_checks.tcl
 early: $(BUILD)/5_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_global.odb --out $(BUILD)/signoff-early
 
-check-floorplan: $(BUILD)/5_global.odb scripts/check_floorplan.tcl
-	STAGE=5_global $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
+CHECK_STAGE ?= 5_global
+check-floorplan: $(BUILD)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
+	STAGE=$(CHECK_STAGE) $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
 
 # The floorplan check must fail on a pin moved off its place in the north order
 check-floorplan-fault: $(BUILD)/5_global.odb scripts/check_floorplan.tcl
