@@ -3,6 +3,7 @@ source flow/common.tcl
 open_stage 5_global
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
 # Tie cells shared by up to eight nearby loads. Most flops here have no
 # reset, so RESET_B alone asks for 6,400 ties at one a load.
 proc share_ties {master_name port} {
@@ -23,7 +24,7 @@ proc share_ties {master_name port} {
         foreach term [$net getITerms] {
             if {[$term getInst] ne $tie} {
                 lassign [$term getAvgXY] found x y
-                lappend loads [list $term [expr {$y / $band}] [expr {$x}] $y]
+                lappend loads [list $term [expr {$y / $band}] $x $y]
             }
         }
         if {[llength $loads] <= 8} {
@@ -83,6 +84,7 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
+
 # Cells added since the grid join the supplies
 global_connect
 

@@ -20,7 +20,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 
-# ABC's buffers go before placement; repair puts back what the wires need
+# ABC's buffers go before placement, and repair puts back what the wires need
 remove_buffers
 
 # SRAM placement
@@ -53,7 +53,7 @@ proc mirrored {orient} {
     return [dict get {R0 MY MX R180} $orient]
 }
 
-# Lane 0 positions from the south; lane 1 takes the mirror image
+# Positions are lane 0's, from the south, and lane 1 takes their mirror image
 proc place_sram {inst lane x y orient} {
     set master [$inst getMaster]
     set width [microns [$master getWidth]]

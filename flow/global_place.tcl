@@ -12,6 +12,7 @@ global_placement -density 0.6 -timing_driven
 source flow/scan_chains.tcl
 
 estimate_parasitics -placement
+
 # Cells added since the grid join the supplies
 global_connect
 

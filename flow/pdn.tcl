@@ -14,8 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid. TopMetal1 stripes are the block's supply pins, and TopMetal2 is
 # left to the chip. The rails join the TopMetal1 stripes through via stacks,
 # because Metal5 runs parallel to them. At this Metal5 offset the stacks stay
-# free; with the stripes on a row boundary pdngen left rows around each stripe
-# unconnected (PDN-0178).
+# free, while stripes on a row boundary left the rows around them unconnected
+# (PDN-0178).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 75.6 -offset 20.79

@@ -59,7 +59,8 @@ foreach inst [$block getInsts] {
 }
 
 # A synchronizer's first stage takes its D from a tie cell or from another
-# clock's register. It must not end a chain, where it would also drive scan_out.
+# clock's register. It must feed nothing but its second stage and scan muxes,
+# so it never ends a chain or comes before a lockup latch.
 proc first_stage {inst} {
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} {
@@ -77,6 +78,18 @@ proc first_stage {inst} {
         return 1
     }
     return 0
+}
+
+proc end_off_first_stage {group} {
+    for {set index [expr {[llength $group] - 1}]} {$index >= 0} {incr index -1} {
+        if {![first_stage [lindex $group $index]]} {
+            return [concat [lreplace $group $index $index] [list [lindex $group $index]]]
+        }
+    }
+    if {[llength $group]} {
+        error "a scan chain group holds only synchronizer first stages"
+    }
+    return $group
 }
 
 # Strips of equal count, west to east
@@ -108,29 +121,40 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set main $name
         }
     }
+    # They join the main clock's run where it passes nearest to them.
     set members [dict get $groups $main]
-    set middle [expr {[llength $members] / 2}]
-    set ordered [list [lrange $members 0 [expr {$middle - 1}]]]
-    dict for {name others} $groups {
+    set others {}
+    dict for {name group} $groups {
         if {$name ne $main} {
-            lappend ordered $others
+            lappend others $group
         }
     }
-    lappend ordered [lrange $members $middle end]
+    set split [expr {[llength $members] / 2}]
+    if {[llength $others]} {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach inst [concat {*}$others] {
+            lassign [centre $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        set nearest ""
+        for {set index 1} {$index < [llength $members]} {incr index} {
+            lassign [centre [lindex $members $index]] x y
+            set distance [expr {abs($x - $sum_x / $count) + abs($y - $sum_y / $count)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set split $index
+            }
+        }
+    }
+    set ordered [list [lrange $members 0 [expr {$split - 1}]] {*}$others [lrange $members $split end]]
 
-    # Move the last register off a first stage
-    set last [lindex $ordered end]
-    for {set index [expr {[llength $last] - 1}]} {$index >= 0} {incr index -1} {
-        if {![first_stage [lindex $last $index]]} {
-            break
-        }
-    }
-    if {$index < 0} {
-        error "chain $chain has only synchronizer first stages in its last domain"
-    }
-    set keep [lindex $last $index]
-    set last [concat [lreplace $last $index $index] [list $keep]]
-    lset ordered end $last
+    # Every group ends at a lockup latch or at scan_out, which are no scan mux
+    # inputs, so none may end on a first stage
+    set ordered [lmap group $ordered {end_off_first_stage $group}]
     lappend chains $ordered
 }
 

@@ -3,7 +3,7 @@ First placement of the RTL
 
 ``make place`` from a clean build folder, on the RTL with ``HEADER_BYTES`` =
 14, 8 threads. Synthesis takes 25 s, floorplan, scan and grid 7 s, global
-placement with the chains 75 s and detailed placement 24 s.
+placement with the chains 75 s and detailed placement 30 s.
 
 =============================  ===================================
 figure                         value
@@ -11,10 +11,10 @@ figure                         value
 cells after synthesis          26,583 (24,223 without buffers and ties)
 flops, all scanned             6,481
 die, core                      2660.16 x 1659.42 um, 2629.44 x 1629.18 um
-utilization, global / placed   47.8% / 49.4% (cells and SRAMs over core)
+utilization, global / placed   47.8% / 48.3% (cells and SRAMs over core)
 scan chains                    8, 810 or 811 flops, 6 lockup latches
-tie cells after placement      6,381 tiehi, 1,632 tielo
-setup at slow, func, placed    WNS -0.332 ns, TNS -4.496 ns
+tie cells after placement      1,164 tiehi, 208 tielo, shared
+setup at slow, func, placed    WNS -0.332 ns, TNS -4.280 ns
 =============================  ===================================
 
 Timing is with ideal clocks and placement parasitics. Only 63 endpoints lie

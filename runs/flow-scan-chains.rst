@@ -32,3 +32,19 @@ The chain's last register is also kept off a synchronizer's first stage
 (one whose D comes from a tie cell or from the other clock). On the real RTL
 the eight chains hold 810 or 811 scan flops each, with 6 lockup latches. No
 shift simulation has been run through them yet.
+
+Synchronizer first stages before a lockup latch
+-----------------------------------------------
+
+Placing the other clock's registers where the main run passes nearest to
+them (the south centre, where the ``qm_clk`` logic lies) shortened the
+chains, but a trial sign-off run of the crossings check on the placed
+database then failed::
+
+    fail reset/core_rst_n: core_rst_n to u_core_reset.meta_q: stage 1 of 2 (u_core_reset.meta_q) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_4_0, u_core_reset.sync_q
+
+A lockup latch's D is no scan mux input, so case analysis does not remove it,
+as it does the next flop's SCD. Every group of registers in a chain now ends
+on a register that is no first stage, whether a lockup latch or scan_out
+follows it. The same run then passed crossings, structure, equiv, placement,
+grid and macros.
