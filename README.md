@@ -17,16 +17,16 @@ the congestion bus, the south edge scan).
 ## Targets and results
 
 Figures come from commit "Testbench, reference model, constraints and the flow
-through placement" and the runs named.
+through placement" and "Shared tie cells and supply connections in the placement flow", and the runs named.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 14.7 Gb/s | 14.721 Gb/s | bench `test=workload` |
 | lookups per cycle | 2 | 2 | bench `test=workload` |
 | latency | 13 cycles, fixed | 13 in every run | all 12 bench runs |
-| core_clk setup, slow, func | 0 ns WNS after routing | -0.332 ns WNS, -4.50 ns TNS (placed, ideal clocks) | runs/flow-placed.rst |
+| core_clk setup, slow, func | 0 ns WNS after routing | -0.332 ns WNS, -4.28 ns TNS (placed, ideal clocks) | runs/flow-placed.rst |
 | size | about 30,000 cells | 24,223 logic cells, 26,583 in all | runs/size.rst |
-| utilization | 50% | 49.4% placed | runs/flow-placed.rst |
+| utilization | 50% | 48.3% placed | runs/flow-placed.rst |
 | scan | 8 balanced chains | 8 chains of 810 or 811 flops, 6 lockup latches | runs/flow-scan-chains.rst |
 | hold, IR drop, DRC, LVS, transition | as specified | not measured yet | no routed database |
 
