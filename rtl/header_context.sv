@@ -16,6 +16,7 @@ module header_context
   // stage 1 registers
   input  logic                         valid,
   input  logic [2:0]                   port,
+  input  logic [3:0]                   port_select,
   input  logic [127:0]                 data,
   input  logic [15:0]                  lane_valid,
   input  logic [15:0]                  sof,
@@ -59,6 +60,49 @@ module header_context
 );
 
   localparam int STORED = HEADER_BYTES - 1;
+
+  // per-frame helpers for A, B and C
+  function automatic logic [4:0] window_fill(logic [4:0] bytes);
+    return (bytes > 5'(HEADER_BYTES)) ? 5'(HEADER_BYTES) : bytes;
+  endfunction
+
+  function automatic logic [3:0] first_fcs_lane(logic ends, logic [3:0] end_lane, logic [1:0] next);
+    return ends ? end_lane - 4'd3 : 4'd12 + 4'(next);
+  endfunction
+
+  function automatic logic [1:0] mark_source_of(logic address_here, logic open_end, logic address_done,
+                                                logic frame_cisco, logic lookup_slot);
+    if (address_here && !frame_cisco) begin
+      return lookup_slot ? MARK_LANE1 : MARK_LANE0;
+    end else if (open_end && !address_done && !frame_cisco) begin
+      return MARK_SPLIT;
+    end
+    return MARK_NONE;
+  endfunction
+
+  function automatic side_t put_mark(side_t current, logic slot, logic [3:0] lane, logic [1:0] source,
+                                     logic [1:0] original);
+    side_t updated;
+    updated = current;
+    updated.mark_valid[slot] = 1'b1;
+    updated.mark_lane[slot] = lane;
+    updated.mark_source[slot] = source;
+    updated.mark_original[slot] = original;
+    return updated;
+  endfunction
+
+  function automatic side_t put_fcs(side_t current, logic slot, logic [3:0] lane, logic straddle,
+                                    logic mark_valid, logic mark_slot, logic [3:0] mark_shift);
+    side_t updated;
+    updated = current;
+    updated.fcs_valid[slot] = 1'b1;
+    updated.fcs_lane[slot] = lane;
+    updated.fcs_straddle[slot] = straddle;
+    updated.fcs_mark_valid[slot] = mark_valid;
+    updated.fcs_mark_slot[slot] = mark_slot;
+    updated.fcs_mark_shift[slot] = mark_shift;
+    return updated;
+  endfunction
 
   // per-port context
   logic [3:0]                  context_open;
@@ -136,14 +180,29 @@ module header_context
   // context read
   assign line = valid && !port[2];
   assign line_port = port[1:0];
-  assign open = context_open[line_port];
-  assign drop = context_drop[line_port];
-  assign cisco = context_cisco[line_port];
-  assign count = context_count[line_port];
-  assign pending_fcs = context_fcs_next[line_port];
-  assign stored = context_bytes[line_port];
-  assign age = context_age[line_port];
-  assign new_cisco = port_cisco[line_port];
+
+  // The read is an AND-OR on the one-hot port from stage 1, because the
+  // binary port decode sat at the head of the stage's longest path.
+  always_comb begin
+    open = 1'b0;
+    drop = 1'b0;
+    cisco = 1'b0;
+    count = 4'd0;
+    pending_fcs = 2'd0;
+    stored = '0;
+    age = 2'd0;
+    new_cisco = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      open |= port_select[p] & context_open[p];
+      drop |= port_select[p] & context_drop[p];
+      cisco |= port_select[p] & context_cisco[p];
+      count |= {4{port_select[p]}} & context_count[p];
+      pending_fcs |= {2{port_select[p]}} & context_fcs_next[p];
+      stored |= {(8*STORED){port_select[p]}} & context_bytes[p];
+      age |= {2{port_select[p]}} & context_age[p];
+      new_cisco |= port_select[p] & port_cisco[p];
+    end
+  end
 
   assign lanes = data;
 
@@ -163,9 +222,9 @@ module header_context
   end
 
   assign a_total = 5'(count) + a_bytes;
-  assign a_avail = (a_total > 5'(HEADER_BYTES)) ? 5'(HEADER_BYTES) : a_total;
-  assign b_avail = (b_bytes > 5'(HEADER_BYTES)) ? 5'(HEADER_BYTES) : b_bytes;
-  assign c_avail = (c_bytes > 5'(HEADER_BYTES)) ? 5'(HEADER_BYTES) : c_bytes;
+  assign a_avail = window_fill(a_total);
+  assign b_avail = window_fill(b_bytes);
+  assign c_avail = window_fill(c_bytes);
 
   // frames present
   assign accept = !port[2] ? (!drop || first_valid) : valid;
@@ -249,31 +308,14 @@ module header_context
   assign b_mark_slot = a_octet2;
   assign c_mark_slot = a_octet2 || b_octet2;
 
-  always_comb begin
-    a_mark_source = MARK_NONE;
-    if (a_address_here && !cisco) begin
-      a_mark_source = MARK_LANE0;
-    end else if (a_open_end && !a_address_done && !cisco) begin
-      a_mark_source = MARK_SPLIT;
-    end
-    b_mark_source = MARK_NONE;
-    if (b_address_here && !new_cisco) begin
-      b_mark_source = b_lookup_slot ? MARK_LANE1 : MARK_LANE0;
-    end else if (b_open_end && !b_address_done && !new_cisco) begin
-      b_mark_source = MARK_SPLIT;
-    end
-    c_mark_source = MARK_NONE;
-    if (c_address_here && !new_cisco) begin
-      c_mark_source = c_lookup_slot ? MARK_LANE1 : MARK_LANE0;
-    end else if (c_open_end && !c_address_done && !new_cisco) begin
-      c_mark_source = MARK_SPLIT;
-    end
-  end
+  assign a_mark_source = mark_source_of(a_address_here, a_open_end, a_address_done, cisco, 1'b0);
+  assign b_mark_source = mark_source_of(b_address_here, b_open_end, b_address_done, new_cisco, b_lookup_slot);
+  assign c_mark_source = mark_source_of(c_address_here, c_open_end, c_address_done, new_cisco, c_lookup_slot);
 
   // first FCS byte
-  assign a_fcs_lane = a_ends ? a_end_lane - 4'd3 : 4'd12 + 4'(fcs_next);
-  assign b_fcs_lane = b_ends ? b_end_lane - 4'd3 : 4'd12 + 4'(fcs_next);
-  assign c_fcs_lane = c_ends ? c_end_lane - 4'd3 : 4'd12 + 4'(fcs_next);
+  assign a_fcs_lane = first_fcs_lane(a_ends, a_end_lane, fcs_next);
+  assign b_fcs_lane = first_fcs_lane(b_ends, b_end_lane, fcs_next);
+  assign c_fcs_lane = first_fcs_lane(c_ends, c_end_lane, fcs_next);
   assign a_fcs = a_here && pending_fcs == 2'd0 && ((a_ends && a_end_lane >= 4'd3) || (a_open_end && fcs_next != 2'd0));
   assign b_fcs = b_here && ((b_ends && b_end_lane >= first_lane + 4'd3) || (b_open_end && fcs_next != 2'd0));
   assign c_fcs = c_here && ((c_ends && c_end_lane >= second_lane + 4'd3) || (c_open_end && fcs_next != 2'd0));
@@ -298,48 +340,25 @@ module header_context
     end
 
     if (a_octet2) begin
-      side.mark_valid[0] = 1'b1;
-      side.mark_lane[0] = 4'd0;
-      side.mark_source[0] = a_mark_source;
-      side.mark_original[0] = a_view[1][3:2];
+      side = put_mark(side, 1'b0, 4'd0, a_mark_source, a_view[1][3:2]);
     end
     if (b_octet2) begin
-      side.mark_valid[b_mark_slot] = 1'b1;
-      side.mark_lane[b_mark_slot] = b_octet2_lane;
-      side.mark_source[b_mark_slot] = b_mark_source;
-      side.mark_original[b_mark_slot] = b_view[1][3:2];
+      side = put_mark(side, b_mark_slot, b_octet2_lane, b_mark_source, b_view[1][3:2]);
     end
     if (c_octet2) begin
-      side.mark_valid[c_mark_slot] = 1'b1;
-      side.mark_lane[c_mark_slot] = c_octet2_lane;
-      side.mark_source[c_mark_slot] = c_mark_source;
-      side.mark_original[c_mark_slot] = c_view[1][3:2];
+      side = put_mark(side, c_mark_slot, c_octet2_lane, c_mark_source, c_view[1][3:2]);
     end
 
     if (a_fcs) begin
-      side.fcs_valid[0] = 1'b1;
-      side.fcs_lane[0] = a_fcs_lane;
+      side = put_fcs(side, 1'b0, a_fcs_lane, a_open_end, a_octet2, 1'b0, a_fcs_lane);
       side.fcs_continuing[0] = 1'b1;
-      side.fcs_straddle[0] = a_open_end;
-      side.fcs_mark_valid[0] = a_octet2;
-      side.fcs_mark_slot[0] = 1'b0;
-      side.fcs_mark_shift[0] = a_fcs_lane;
     end
     if (b_fcs) begin
-      side.fcs_valid[a_fcs] = 1'b1;
-      side.fcs_lane[a_fcs] = b_fcs_lane;
-      side.fcs_straddle[a_fcs] = b_open_end;
-      side.fcs_mark_valid[a_fcs] = b_octet2;
-      side.fcs_mark_slot[a_fcs] = b_mark_slot;
-      side.fcs_mark_shift[a_fcs] = b_fcs_lane - first_lane - 4'd1;
+      side = put_fcs(side, a_fcs, b_fcs_lane, b_open_end, b_octet2, b_mark_slot, b_fcs_lane - first_lane - 4'd1);
     end
     if (c_fcs) begin
-      side.fcs_valid[a_fcs || b_fcs] = 1'b1;
-      side.fcs_lane[a_fcs || b_fcs] = c_fcs_lane;
-      side.fcs_straddle[a_fcs || b_fcs] = c_open_end;
-      side.fcs_mark_valid[a_fcs || b_fcs] = c_octet2;
-      side.fcs_mark_slot[a_fcs || b_fcs] = c_mark_slot;
-      side.fcs_mark_shift[a_fcs || b_fcs] = c_fcs_lane - second_lane - 4'd1;
+      side = put_fcs(side, a_fcs || b_fcs, c_fcs_lane, c_open_end, c_octet2, c_mark_slot,
+                     c_fcs_lane - second_lane - 4'd1);
     end
 
     side.rest_valid = a_here && pending_fcs != 2'd0 && a_ends;

@@ -209,6 +209,20 @@ module host_config (
   logic [1:0]  port_increment [4][6];
   logic [15:0] port_counter [4][6];
 
+  // Counters hold their clock open in reset because the reset is synchronous.
+  function automatic logic counter_enable(logic write, logic [1:0] increment, logic reset_n);
+    return write | (|increment) | ~reset_n;
+  endfunction
+
+  function automatic logic [15:0] counter_next(logic [15:0] count, logic reset_n, logic write, logic [15:0] data, logic [1:0] increment);
+    if (!reset_n) begin
+      return 16'd0;
+    end else if (write) begin
+      return data;
+    end
+    return count + 16'(increment);
+  endfunction
+
   for (genvar p = 0; p < 4; p++) begin : gen_port_counter
     assign port_increment[p][0] = frame_events[2 * p + 1:2 * p];
     assign port_increment[p][1] = miss_events[2 * p + 1:2 * p];
@@ -226,19 +240,13 @@ module host_config (
 
       clock_gate u_counter_gate (
         .clk(clk),
-        .enable(counter_write | (|port_increment[p][k]) | ~rst_n),
+        .enable(counter_enable(counter_write, port_increment[p][k], rst_n)),
         .scan_en(scan_en),
         .gated_clk(counter_clk)
       );
 
       always_ff @(posedge counter_clk) begin
-        if (!rst_n) begin
-          count_q <= 16'd0;
-        end else if (counter_write) begin
-          count_q <= register_data[15:0];
-        end else begin
-          count_q <= count_q + 16'(port_increment[p][k]);
-        end
+        count_q <= counter_next(count_q, rst_n, counter_write, register_data[15:0], port_increment[p][k]);
       end
 
       assign port_counter[p][k] = count_q;
@@ -262,19 +270,13 @@ module host_config (
 
     clock_gate u_counter_gate (
       .clk(clk),
-      .enable(counter_write | (|global_increment[g]) | ~rst_n),
+      .enable(counter_enable(counter_write, global_increment[g], rst_n)),
       .scan_en(scan_en),
       .gated_clk(counter_clk)
     );
 
     always_ff @(posedge counter_clk) begin
-      if (!rst_n) begin
-        count_q <= 16'd0;
-      end else if (counter_write) begin
-        count_q <= register_data[15:0];
-      end else begin
-        count_q <= count_q + 16'(global_increment[g]);
-      end
+      count_q <= counter_next(count_q, rst_n, counter_write, register_data[15:0], global_increment[g]);
     end
 
     assign global_counter[g] = count_q;

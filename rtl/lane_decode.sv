@@ -22,6 +22,7 @@ module lane_decode
   output logic                         valid_q,
   output logic                         dropped_q,
   output logic [2:0]                   port_q,
+  output logic [3:0]                   port_select_q,
   output logic [127:0]                 data_q,
   output logic [15:0]                  lane_valid_q,
   output logic [15:0]                  sof_q,
@@ -184,6 +185,7 @@ module lane_decode
 
   always_ff @(posedge gated_clk) begin
     port_q <= word_port;
+    port_select_q <= word_port[2] ? 4'b0000 : 4'b0001 << word_port[1:0];
     data_q <= word_data;
     lane_valid_q <= word_lane_valid;
     sof_q <= sof_mask;

@@ -107,8 +107,20 @@ module rewrite
     end
   end
 
-  // stage 8 registers
+  // valid chain, stages 8 to 11
   logic         s8_valid;
+  logic         s9_valid;
+  logic         s10_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {s8_valid, s9_valid, s10_valid, out_valid} <= '0;
+    end else begin
+      {s8_valid, s9_valid, s10_valid, out_valid} <= {side_valid, s8_valid, s9_valid, word_valid};
+    end
+  end
+
+  // stage 8 registers
   side_t        s8_side;
   logic [1:0]   s8_mark_fecn;
   logic [1:0]   s8_mark_becn;
@@ -127,14 +139,6 @@ module rewrite
     .gated_clk(s8_gated_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s8_valid <= 1'b0;
-    end else begin
-      s8_valid <= side_valid;
-    end
-  end
-
   always_ff @(posedge s8_gated_clk) begin
     s8_side <= side;
     s8_mark_fecn <= mark_fecn;
@@ -148,6 +152,10 @@ module rewrite
   end
 
   // stage 9: difference terms of the marks
+  function automatic logic [31:0] mark_term(logic [4:0] shift, logic fecn, logic becn);
+    return (FECN_TERMS[shift] & {32{fecn}}) ^ (BECN_TERMS[shift] & {32{becn}});
+  endfunction
+
   logic [1:0][31:0] fcs_term;
   logic [31:0]      load_term;
   logic [31:0]      split_term;
@@ -158,7 +166,7 @@ module rewrite
       logic becn;
       fecn = s8_side.fcs_mark_valid[k] && s8_diff_fecn[s8_side.fcs_mark_slot[k]];
       becn = s8_side.fcs_mark_valid[k] && s8_diff_becn[s8_side.fcs_mark_slot[k]];
-      fcs_term[k] = (FECN_TERMS[s8_side.fcs_mark_shift[k]] & {32{fecn}}) ^ (BECN_TERMS[s8_side.fcs_mark_shift[k]] & {32{becn}});
+      fcs_term[k] = mark_term(5'(s8_side.fcs_mark_shift[k]), fecn, becn);
     end
   end
 
@@ -167,16 +175,13 @@ module rewrite
     logic becn;
     fecn = s8_side.diff_load && s8_diff_fecn[s8_side.diff_load_slot];
     becn = s8_side.diff_load && s8_diff_becn[s8_side.diff_load_slot];
-    load_term = (FECN_TERMS[s8_side.diff_load_shift] & {32{fecn}}) ^ (BECN_TERMS[s8_side.diff_load_shift] & {32{becn}});
+    load_term = mark_term(5'(s8_side.diff_load_shift), fecn, becn);
   end
 
   // the split octet 2 sat 14 or 15 lanes into the previous word
-  assign split_term = s8_side.split_far ?
-    (FECN_TERMS[2] & {32{s8_split_fecn}}) ^ (BECN_TERMS[2] & {32{s8_split_becn}}) :
-    (FECN_TERMS[1] & {32{s8_split_fecn}}) ^ (BECN_TERMS[1] & {32{s8_split_becn}});
+  assign split_term = mark_term(s8_side.split_far ? 5'd2 : 5'd1, s8_split_fecn, s8_split_becn);
 
   // stage 9 registers
-  logic             s9_valid;
   side_t            s9_side;
   logic [1:0]       s9_mark_fecn;
   logic [1:0]       s9_mark_becn;
@@ -193,14 +198,6 @@ module rewrite
     .scan_en(scan_en),
     .gated_clk(s9_gated_clk)
   );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s9_valid <= 1'b0;
-    end else begin
-      s9_valid <= s8_valid;
-    end
-  end
 
   always_ff @(posedge s9_gated_clk) begin
     s9_side <= s8_side;
@@ -285,7 +282,6 @@ module rewrite
   end
 
   // stage 10 registers
-  logic             s10_valid;
   side_t            s10_side;
   logic [1:0]       s10_mark_fecn;
   logic [1:0]       s10_mark_becn;
@@ -302,14 +298,6 @@ module rewrite
     .scan_en(scan_en),
     .gated_clk(s10_gated_clk)
   );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s10_valid <= 1'b0;
-    end else begin
-      s10_valid <= s9_valid;
-    end
-  end
 
   always_ff @(posedge s10_gated_clk) begin
     s10_side <= s9_side;
@@ -448,14 +436,6 @@ module rewrite
     .scan_en(scan_en),
     .gated_clk(s11_gated_clk)
   );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= word_valid;
-    end
-  end
 
   always_ff @(posedge s11_gated_clk) begin
     out_port <= word_port;

@@ -107,6 +107,7 @@ module sorong_pcl
   logic                         s1_valid;
   logic                         s1_dropped;
   logic [2:0]                   s1_port;
+  logic [3:0]                   s1_port_select;
   logic [127:0]                 s1_data;
   logic [15:0]                  s1_lane_valid;
   logic [15:0]                  s1_sof;
@@ -143,6 +144,7 @@ module sorong_pcl
     .valid_q(s1_valid),
     .dropped_q(s1_dropped),
     .port_q(s1_port),
+    .port_select_q(s1_port_select),
     .data_q(s1_data),
     .lane_valid_q(s1_lane_valid),
     .sof_q(s1_sof),
@@ -189,6 +191,7 @@ module sorong_pcl
     .port_cisco(port_cisco),
     .valid(s1_valid),
     .port(s1_port),
+    .port_select(s1_port_select),
     .data(s1_data),
     .lane_valid(s1_lane_valid),
     .sof(s1_sof),
