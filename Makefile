@@ -11,6 +11,7 @@ macro_lib = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_$(2).lib $(SRAM_DIR)
 
 export TOP BUILD RTL_FILES
 export TMPDIR := /tmp
+PYTHON_EXE ?= python3
 export FLOW_SDC ?= constraints/func.sdc
 export CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export MACRO_LIBS_SLOW := $(foreach m,$(MACROS),$(call macro_lib,$(m),slow_1p08V_125C))
@@ -19,10 +20,10 @@ export CLOCK_PERIOD_PS := 8695
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/common.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn global place ci ci-flow ci-signoff early check-floorplan \
-	check-floorplan-fault placed-image clean-flow
+.PHONY: all synth floorplan scan pdn global place cts groute droute final gds views signoff own-checks \
+	ci ci-flow ci-signoff early check-floorplan check-floorplan-fault placed-image routed-image clean-flow
 
-all: place
+all: gds views
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -30,6 +31,12 @@ scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 global: $(BUILD)/5_global.odb
 place: $(BUILD)/6_placed.odb
+cts: $(BUILD)/7_cts.odb
+groute: $(BUILD)/8_groute.odb
+droute: $(BUILD)/9_droute.odb
+final: $(BUILD)/9_final.odb
+gds: $(BUILD)/9_final.gds
+views: $(BUILD)/views/sorong_pcl_slow.lib $(BUILD)/views/sorong_pcl_typ.lib $(BUILD)/views/sorong_pcl_fast.lib
 
 $(BUILD)/1_synth.v: flow/synth.tcl design.json $(RTL_FILES)
 	@mkdir -p $(BUILD)/logs
@@ -49,6 +56,50 @@ $(BUILD)/5_global.odb: flow/global_place.tcl flow/scan_chains.tcl $(FLOW_COMMON)
 
 $(BUILD)/6_placed.odb: flow/detail_place.tcl $(FLOW_COMMON) $(BUILD)/5_global.odb
 	$(OPENROAD) -log $(BUILD)/logs/6_placed.log flow/detail_place.tcl > /dev/null
+
+$(BUILD)/7_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(BUILD)/6_placed.odb
+	$(OPENROAD) -log $(BUILD)/logs/7_cts.log flow/cts.tcl > /dev/null
+
+$(BUILD)/8_groute.odb: flow/global_route.tcl $(FLOW_COMMON) $(BUILD)/7_cts.odb
+	$(OPENROAD) -log $(BUILD)/logs/8_groute.log flow/global_route.tcl > /dev/null
+
+$(BUILD)/9_droute.odb: flow/detail_route.tcl $(FLOW_COMMON) $(BUILD)/8_groute.odb
+	$(OPENROAD) -log $(BUILD)/logs/9_droute.log flow/detail_route.tcl > /dev/null
+
+$(BUILD)/9_final.odb: flow/final.tcl $(FLOW_COMMON) $(BUILD)/9_droute.odb
+	$(OPENROAD) -log $(BUILD)/logs/9_final.log flow/final.tcl > /dev/null
+
+# GDS: the kit's cell and SRAM layouts merged under the routed DEF, with the
+# flow's own stream script and a technology file that names every LEF by path
+SRAM_GDS := $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/gds/$(m).gds $(SRAM_DIR)/gds/$(m).gds)))
+SRAM_LEF := $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(m).lef $(SRAM_DIR)/lef/$(m).lef)))
+$(BUILD)/9_final.gds: $(BUILD)/9_final.odb
+	mkdir -p $(BUILD)/kit
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD)/kit/klayout.lyt \
+		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
+		--reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map > $(BUILD)/logs/9_gds.log
+	klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/9_final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" \
+		-rd seal_file="" -rd out_file=$@.part -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/logs/9_gds.log 2>&1
+	mv $@.part $@
+
+# Timing views, one session a corner
+$(BUILD)/views/sorong_pcl_%.lib: flow/views.tcl $(FLOW_COMMON) $(BUILD)/9_final.odb $(BUILD)/9_final.gds
+	FLOW_CORNERS=$* $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null
+
+# The final netlist is written by the final stage
+$(BUILD)/9_final.v $(BUILD)/9_final.def $(BUILD)/9_final.spef: $(BUILD)/9_final.odb
+
+# The project's own checks, then the whole sign-off on the final layout in
+# both modes at every corner
+include scripts/checks.mk
+
+own-checks: scan-shift scan-shift-fault sram-pin-reset sram-pin-reset-fault reset-sim reset-sim-fault
+
+signoff: gds views own-checks
+	signoff run $(SIGNOFF_CONFIG)
 
 # CI: the flow through global placement and its checks
 ci: ci-signoff ci-flow early check-floorplan check-floorplan-fault
@@ -83,7 +134,10 @@ check-floorplan-fault: $(BUILD)/5_global.odb scripts/check_floorplan.tcl
 	@echo "check-floorplan-fault: the check failed on the swapped pins, as it must"
 
 placed-image: $(BUILD)/6_placed.odb flow/image.tcl
-	IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/logs/image.log flow/image.tcl > /dev/null
+	STAGE=6_placed IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/logs/image.log flow/image.tcl > /dev/null
+
+routed-image: $(BUILD)/9_final.odb flow/image.tcl
+	STAGE=9_final IMAGE=runs/routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/logs/image_routed.log flow/image.tcl > /dev/null
 
 clean-flow:
 	rm -rf $(BUILD)

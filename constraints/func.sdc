@@ -22,18 +22,30 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
 # Electrical
 set clock_ports [get_ports {core_clk qm_clk}]
 set reset_ports [get_ports {core_rst_n qm_rst_n}]
-set_driving_cell -lib_cell sg13g2_buf_2 [all_inputs]
+# The hand-off timing views are written without drivers, because the
+# characterizer would add the driver's delay to every input arc
+if {![info exists ::flow_views] || !$::flow_views} {
+    set_driving_cell -lib_cell sg13g2_buf_2 [all_inputs]
+}
 set_load 0.015 [all_outputs]
 set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 
 # Deframer and buffer manager side, against core_clk
-set core_inputs [get_ports {in_* scan_en test_mode scan_in*}]
+set core_inputs [get_ports {in_* scan_in*}]
+set test_inputs [get_ports {scan_en test_mode}]
 set core_outputs [get_ports {out_* desc0_* desc1_* scan_out*}]
 set core_edge [at_mean_arrival core_clk]
 set_input_delay {*}$core_edge -max 3.9 $core_inputs
 set_input_delay {*}$core_edge -min 0.0 $core_inputs
+
+# With scan free in the flow, the test pins are static through a capture,
+# so the flow leaves them untimed rather than fit them into a 115 MHz cycle
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+    set_input_delay {*}$core_edge -max 3.9 $test_inputs
+    set_input_delay {*}$core_edge -min 0.0 $test_inputs
+}
 set_output_delay {*}$core_edge -max 4.35 $core_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_outputs
 

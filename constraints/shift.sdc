@@ -21,7 +21,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports {core_rst_n qm_rst_n}]
 
 # Electrical
-set_driving_cell -lib_cell sg13g2_buf_2 [all_inputs]
+# The hand-off timing views are written without drivers, because the
+# characterizer would add the driver's delay to every input arc
+if {![info exists ::flow_views] || !$::flow_views} {
+    set_driving_cell -lib_cell sg13g2_buf_2 [all_inputs]
+}
 set_load 0.015 [all_outputs]
 set_max_transition 1.5 [current_design]
 

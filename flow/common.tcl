@@ -27,9 +27,19 @@ foreach master $macro_masters {
     read_lef [kit_view $master lef .lef]
 }
 
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# Corners: stdcell view, SRAM view. The hand-off views are written with one
+# corner loaded (FLOW_CORNERS), because with several the fast view takes the
+# slow clock-to-output.
+set corner_views {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set corners $::env(FLOW_CORNERS)
+}
+
 # The 1P SRAM views give their outputs a max_capacitance of 6.4e-14 in pF units,
 # which stops the resizer (RSZ-0169). The flow reads run-time copies with
 # 0.064 pF, the value the figure was meant to be.
@@ -49,20 +59,37 @@ proc macro_lib {master corner} {
     return $copy
 }
 
-foreach master $macro_masters {
-    read_liberty -corner slow [macro_lib $master slow_1p08V_125C]
-    read_liberty -corner fast [macro_lib $master fast_1p32V_m55C]
+define_corners {*}$corners
+foreach corner $corners {
+    lassign [dict get $corner_views $corner] cell_view macro_view
+    read_liberty -corner $corner $platform/lib/$cell_view.lib
+    foreach master $macro_masters {
+        read_liberty -corner $corner [macro_lib $master $macro_view]
+    }
 }
 
 # The flow leaves scan_en and test_mode free, so shift paths get hold repair too
 set ::flow_scan_free 1
 
+# Port budgets count from the mean register clock arrival once the tree
+# exists, so stages after it read the SDC with clock_tree_built set. A session
+# reads it at most once after the tree, because OpenSTA cannot replace an input
+# delay that has a reference pin.
+set ::clock_tree_built 0
+
 proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
-proc open_stage {name} {
+proc open_stage {name {tree 0}} {
     read_db $::build/$name.odb
+    # Clock gates come from the RTL alone, and repair keeps to the cells
+    # that synthesis may use
+    set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+    set ::clock_tree_built $tree
     read_constraints
     source $::platform/setRC.tcl
 }
@@ -87,4 +114,20 @@ proc microns {dbu} {
 
 proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Slack summary and worst paths of a stage, setup at slow and hold at fast
+proc stage_reports {prefix} {
+    set handle [open $::reports/${prefix}_timing.txt w]
+    puts $handle "wns [sta::worst_slack -max -corner slow]"
+    puts $handle "tns [sta::total_negative_slack -max -corner slow]"
+    puts $handle "hold_wns [sta::worst_slack -min -corner fast]"
+    puts $handle "hold_tns [sta::total_negative_slack -min -corner fast]"
+    close $handle
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_checks -corner slow -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 > $::reports/${prefix}_paths.txt
+    report_checks -corner fast -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 3 > $::reports/${prefix}_hold_paths.txt
+    report_checks -corner slow -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $::reports/${prefix}_endpoints.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${prefix}_electrical.txt
 }

@@ -94,12 +94,4 @@ save_stage 6_placed
 # Placed timing at the slow corner, with scan held off as in the functional mode
 set ::flow_scan_free 0
 read_constraints
-set handle [open $reports/placed_timing.txt w]
-puts $handle "wns [sta::worst_slack -max -corner slow]"
-puts $handle "tns [sta::total_negative_slack -max -corner slow]"
-close $handle
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_checks -corner slow -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $reports/placed_endpoints.txt
-report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $reports/placed_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt
+stage_reports placed

@@ -37,7 +37,7 @@ set core_x1 [microns [$core xMax]]
 set row_height 3.78
 set site_width 0.48
 set halo 10.0
-set bank_channel 120.0
+set bank_channel 200.0
 set bitmap_channel 80.0
 set corridor_gap 60.0
 
@@ -91,6 +91,31 @@ foreach inst [sram_instances] {
     } else {
         error "SRAM $name belongs to no known lane position"
     }
+}
+
+# Each channel carries about 400 SRAM nets out to the lane logic. A soft
+# blockage keeps global placement out of it, so that its tracks stay free for
+# them, while repair and legalizing may still put cells there.
+proc inst_box {inst} {
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set srams [dict create]
+foreach inst [sram_instances] {
+    dict set srams [$inst getName] $inst
+}
+set channel_pairs {}
+foreach lane {0 1} {
+    lappend channel_pairs [list u_lane$lane.u_bank3.u_sram u_lane$lane.u_bank2.u_sram]
+    lappend channel_pairs [list u_lane$lane.u_bank1.u_sram u_lane$lane.u_bank0.u_sram]
+    lappend channel_pairs [list u_lane$lane.u_bitmap_fwd.u_sram u_lane$lane.u_bitmap_rev.u_sram]
+}
+foreach pair $channel_pairs {
+    lassign $pair lower upper
+    lassign [inst_box [dict get $srams $lower]] x0 y0 x1 y1
+    lassign [inst_box [dict get $srams $upper]] u0 v0 u1 v1
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {max($x0, $u0)}] $y1 [expr {min($x1, $u1)}] $v0]
+    $blockage setSoft
 }
 
 # Rows stop a halo short of every SRAM, which is the keep-out (the kit has no tap cells)

@@ -1,0 +1,21 @@
+# Hand-off views of the final block at the one corner that FLOW_CORNERS names
+source flow/common.tcl
+set corner [lindex $corners 0]
+set views $build/views
+file mkdir $views
+
+set ::flow_scan_free 0
+set ::flow_views 1
+open_stage 9_final 1
+read_spef $build/9_final.spef
+
+write_timing_model -corner $corner -library_name sorong_pcl_$corner $views/sorong_pcl_$corner.lib
+
+# Corner-free views from the slow session
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/sorong_pcl.lef
+    write_sdc -no_timestamp $views/sorong_pcl.sdc
+    file copy -force $build/9_final.v $views/sorong_pcl.v
+    file copy -force $build/9_final.spef $views/sorong_pcl.spef
+    file copy -force $build/9_final.gds $views/sorong_pcl.gds
+}

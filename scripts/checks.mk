@@ -1,0 +1,105 @@
+# Scan shift, four-state reset and SRAM pin flop checks
+
+CHECKS := build/checks
+NETLIST ?= $(BUILD)/9_final.v
+SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
+SYNTH_NETLIST ?= $(BUILD)/1_synth.v
+RESET_SIM_RTL ?= $(RTL_FILES)
+STDCELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_VERILOG := $(SRAM_DIR)/verilog
+TIME_LIMIT := timeout 1200
+
+.PHONY: scan-shift scan-shift-fault reset-sim reset-sim-fault sram-pin-reset sram-pin-reset-fault
+
+# Netlist of a flow database, written into the checks folder
+$(CHECKS)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl flow/common.tcl
+	@mkdir -p $(CHECKS)/logs
+	BUILD=$(CHECKS) DATABASE=$< NETLIST_OUT=$@ $(OPENROAD) -log $(CHECKS)/logs/write_$*.log \
+		scripts/write_netlist.tcl > /dev/null
+
+# Scan shift
+
+# Cell models from the slow Liberty. The SRAMs are empty black boxes: no chain
+# passes through them and scan_en holds them disabled.
+$(CHECKS)/scan_models.v: $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+	@mkdir -p $(CHECKS)/logs
+	yosys -q -l $(CHECKS)/logs/scan_models.log -p "read_liberty -lib $(MACRO_LIBS_SLOW); \
+		write_verilog -noattr -blackboxes $@.macros; \
+		read_liberty -ignore_miss_func $(CELL_LIB_SLOW); write_verilog -noattr $@.cells" > /dev/null
+	cat $@.cells $@.macros > $@
+	rm $@.cells $@.macros
+
+scan-shift: $(NETLIST) $(SCAN_REPORT) $(CHECKS)/scan_models.v scripts/scan_shift.sh scripts/scan_cells.v \
+		scripts/scan_shift_tb.sv
+	scripts/scan_shift.sh $(NETLIST) $(SCAN_REPORT) $(CHECKS)/scan_models.v $(CHECKS)/scan_shift
+
+# The shift must fail once two flops' scan inputs are swapped
+scan-shift-fault: $(NETLIST) $(SCAN_REPORT) $(CHECKS)/scan_models.v scripts/scan_shift.sh scripts/scan_cells.v \
+		scripts/scan_shift_tb.sv scripts/netlist_fault.py
+	python3 scripts/netlist_fault.py scan $(NETLIST) $(CHECKS)/scan_fault.v
+	! scripts/scan_shift.sh $(CHECKS)/scan_fault.v $(SCAN_REPORT) $(CHECKS)/scan_models.v $(CHECKS)/scan_shift_fault
+	grep -q '^scan-shift: FAIL, [0-9]* of 24 chain shifts bad' $(CHECKS)/scan_shift_fault/run.log
+	@echo "scan-shift-fault: the shift failed on the swapped scan inputs, as it must"
+
+# Four-state reset simulation
+
+RESET_SIM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Built afresh on every run, so that a model from other sources never stands in.
+# The kit's cell models draw a "sorry" for every edge-sensitive ifnone path,
+# which Icarus ignores, so those lines are left out of the printed log.
+RESET_SIM_BUILD := mkdir -p $(CHECKS)/logs && rm -f $(CHECKS)/reset_sim.vvp $(CHECKS)/logs/reset_sim*.log && \
+	iverilog -g2012 -DFUNCTIONAL -s reset_sim_tb -o $(CHECKS)/reset_sim.vvp $(RESET_SIM_MODELS) \
+	-l $(STDCELL_VERILOG)/sg13g2_stdcell.v -l $(STDCELL_VERILOG)/sg13g2_udp.v \
+	$(RESET_SIM_RTL) scripts/reset_sim_tb.sv > $(CHECKS)/logs/reset_sim_build.log 2>&1; \
+	status=$$?; grep -v 'ifnone with an edge-sensitive path' $(CHECKS)/logs/reset_sim_build.log; exit $$status
+
+reset-sim: scripts/reset_sim_tb.sv $(RESET_SIM_RTL) $(RESET_SIM_MODELS)
+	$(RESET_SIM_BUILD)
+	$(TIME_LIMIT) vvp -n $(CHECKS)/reset_sim.vvp > $(CHECKS)/logs/reset_sim.log 2>&1; \
+		status=$$?; grep '^reset-sim:' $(CHECKS)/logs/reset_sim.log; exit $$status
+	grep -q '^reset-sim: passed' $(CHECKS)/logs/reset_sim.log
+
+# The check must fail when qm_rst_n is not asserted from time zero
+reset-sim-fault: scripts/reset_sim_tb.sv $(RESET_SIM_RTL) $(RESET_SIM_MODELS)
+	$(RESET_SIM_BUILD)
+	! $(TIME_LIMIT) vvp -n $(CHECKS)/reset_sim.vvp +fault=no_qm_reset > $(CHECKS)/logs/reset_sim_fault.log 2>&1
+	grep '^reset-sim:' $(CHECKS)/logs/reset_sim_fault.log
+	grep -q '^reset-sim: control output qm_cong_ready unknown' $(CHECKS)/logs/reset_sim_fault.log
+	grep -q '^reset-sim: FAIL' $(CHECKS)/logs/reset_sim_fault.log
+	@echo "reset-sim-fault: the check failed without the qm reset, as it must"
+
+# SRAM pin flops without asynchronous reset
+
+# $(1) netlist, $(2) JSON
+define netlist_json
+	@mkdir -p $(CHECKS)/logs
+	yosys -q -l $(CHECKS)/logs/$(notdir $(2)).log -p "read_liberty -lib $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW); \
+		read_verilog $(1); hierarchy -check -top $(TOP); write_json $(2)" > /dev/null
+endef
+
+SRAM_PIN_CHECK := python3 scripts/sram_pin_reset.py --top $(TOP) --liberty $(CELL_LIB_SLOW) \
+	$(foreach m,$(MACROS),--macro $(m))
+
+sram-pin-reset: $(SYNTH_NETLIST) scripts/sram_pin_reset.py
+	$(call netlist_json,$(SYNTH_NETLIST),$(CHECKS)/sram_pin_reset.json)
+	$(SRAM_PIN_CHECK) $(CHECKS)/sram_pin_reset.json --list $(CHECKS)/sram_pin_flops.txt
+
+# The check must fail once a flop that reaches an SRAM pin gets the core reset
+sram-pin-reset-fault: $(SYNTH_NETLIST) scripts/sram_pin_reset.py scripts/netlist_fault.py
+	$(call netlist_json,$(SYNTH_NETLIST),$(CHECKS)/sram_pin_reset.json)
+	rm -f $(CHECKS)/sram_pin_flops.txt
+	-$(SRAM_PIN_CHECK) $(CHECKS)/sram_pin_reset.json --list $(CHECKS)/sram_pin_flops.txt > /dev/null
+	test -s $(CHECKS)/sram_pin_flops.txt
+	flop=$$(awk 'NR == 1 { print $$1 }' $(CHECKS)/sram_pin_flops.txt) && \
+		python3 scripts/netlist_fault.py reset $(SYNTH_NETLIST) $(CHECKS)/sram_pin_fault.v --flop "$$flop" && \
+		echo "$$flop" > $(CHECKS)/sram_pin_fault.flop
+	$(call netlist_json,$(CHECKS)/sram_pin_fault.v,$(CHECKS)/sram_pin_fault.json)
+	! $(SRAM_PIN_CHECK) $(CHECKS)/sram_pin_fault.json > $(CHECKS)/logs/sram_pin_reset_fault.log
+	cat $(CHECKS)/logs/sram_pin_reset_fault.log
+	grep -qF "asynchronous reset on $$(cat $(CHECKS)/sram_pin_fault.flop) " $(CHECKS)/logs/sram_pin_reset_fault.log
+	grep -q '^sram-pin-reset: FAIL' $(CHECKS)/logs/sram_pin_reset_fault.log
+	@echo "sram-pin-reset-fault: the check failed on the reset flop, as it must"
