@@ -11,7 +11,7 @@ global_connect
 check_placement -verbose
 
 # Detailed route
-set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+set route_args [list \
     -or_seed 1 -verbose 1 -output_drc $reports/route_drc.rpt]
 detailed_route {*}$route_args
 

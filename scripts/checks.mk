@@ -4,7 +4,7 @@ CHECKS := build/checks
 NETLIST ?= $(BUILD)/9_final.v
 SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
 SYNTH_NETLIST ?= $(BUILD)/1_synth.v
-RESET_SIM_RTL ?= $(RTL_FILES)
+RESET_SIM_NETLIST ?= $(SYNTH_NETLIST)
 STDCELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_VERILOG := $(SRAM_DIR)/verilog
 TIME_LIMIT := timeout 1200
@@ -49,22 +49,31 @@ RESET_SIM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # Built afresh on every run, so that a model from other sources never stands in.
-# The kit's cell models draw a "sorry" for every edge-sensitive ifnone path,
-# which Icarus ignores, so those lines are left out of the printed log.
+# The netlist is checked here rather than made a prerequisite, because its rule
+# would rerun synthesis in build/flow. The kit's cell models draw a "sorry" for
+# every edge-sensitive ifnone path, which Icarus ignores, so those lines are
+# left out of the printed log.
 RESET_SIM_BUILD := mkdir -p $(CHECKS)/logs && rm -f $(CHECKS)/reset_sim.vvp $(CHECKS)/logs/reset_sim*.log && \
+	if [ ! -f $(RESET_SIM_NETLIST) ]; then \
+		echo "reset-sim: FAIL, no netlist $(RESET_SIM_NETLIST) (make synth)"; exit 1; fi && \
+	if [ -n "$$(find $(RTL_FILES) -newer $(RESET_SIM_NETLIST))" ]; then \
+		echo "reset-sim: note, $(RESET_SIM_NETLIST) is older than the RTL"; fi && \
 	iverilog -g2012 -DFUNCTIONAL -s reset_sim_tb -o $(CHECKS)/reset_sim.vvp $(RESET_SIM_MODELS) \
 	-l $(STDCELL_VERILOG)/sg13g2_stdcell.v -l $(STDCELL_VERILOG)/sg13g2_udp.v \
-	$(RESET_SIM_RTL) scripts/reset_sim_tb.sv > $(CHECKS)/logs/reset_sim_build.log 2>&1; \
+	$(RESET_SIM_NETLIST) scripts/reset_sim_tb.sv > $(CHECKS)/logs/reset_sim_build.log 2>&1; \
 	status=$$?; grep -v 'ifnone with an edge-sensitive path' $(CHECKS)/logs/reset_sim_build.log; exit $$status
 
-reset-sim: scripts/reset_sim_tb.sv $(RESET_SIM_RTL) $(RESET_SIM_MODELS)
+# The bench runs on the synthesized netlist, since Icarus cannot elaborate the
+# RTL (packed array parameters, loop-indexed writes to struct fields and a
+# continuous assignment to an element of a variable array).
+reset-sim: scripts/reset_sim_tb.sv $(RESET_SIM_MODELS)
 	$(RESET_SIM_BUILD)
 	$(TIME_LIMIT) vvp -n $(CHECKS)/reset_sim.vvp > $(CHECKS)/logs/reset_sim.log 2>&1; \
 		status=$$?; grep '^reset-sim:' $(CHECKS)/logs/reset_sim.log; exit $$status
 	grep -q '^reset-sim: passed' $(CHECKS)/logs/reset_sim.log
 
 # The check must fail when qm_rst_n is not asserted from time zero
-reset-sim-fault: scripts/reset_sim_tb.sv $(RESET_SIM_RTL) $(RESET_SIM_MODELS)
+reset-sim-fault: scripts/reset_sim_tb.sv $(RESET_SIM_MODELS)
 	$(RESET_SIM_BUILD)
 	! $(TIME_LIMIT) vvp -n $(CHECKS)/reset_sim.vvp +fault=no_qm_reset > $(CHECKS)/logs/reset_sim_fault.log 2>&1
 	grep '^reset-sim:' $(CHECKS)/logs/reset_sim_fault.log

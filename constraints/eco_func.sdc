@@ -1,0 +1,4 @@
+# Sorong-PCL ECO, func mode: the base constraints, 60 ps of hold uncertainty and a 1.0 ns transition limit
+source constraints/func.sdc
+set_clock_uncertainty -hold 0.06 [all_clocks]
+set_max_transition 1.0 [current_design]
