@@ -73,17 +73,19 @@ $(BUILD)/9_final.odb: flow/final.tcl $(FLOW_COMMON) $(BUILD)/9_droute.odb
 # flow's own stream script and a technology file that names every LEF by path
 SRAM_GDS := $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/gds/$(m).gds $(SRAM_DIR)/gds/$(m).gds)))
 SRAM_LEF := $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(m).lef $(SRAM_DIR)/lef/$(m).lef)))
+# The SRAM views name bit-cell kit cells that the kit leaves empty
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 $(BUILD)/9_final.gds: $(BUILD)/9_final.odb
 	mkdir -p $(BUILD)/kit
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD)/kit/klayout.lyt \
 		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
 		--reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map > $(BUILD)/logs/9_gds.log
-	klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/9_final.def \
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/9_final.def \
 		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" \
-		-rd seal_file="" -rd out_file=$@.part -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map="" \
+		-rd seal_file="" -rd out_file=$(BUILD)/9_final_part.gds -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/logs/9_gds.log 2>&1
-	mv $@.part $@
+	mv $(BUILD)/9_final_part.gds $@
 
 # Timing views, one session a corner
 $(BUILD)/views/sorong_pcl_%.lib: flow/views.tcl $(FLOW_COMMON) $(BUILD)/9_final.odb $(BUILD)/9_final.gds
@@ -106,7 +108,7 @@ ci: ci-signoff ci-flow early check-floorplan check-floorplan-fault
 	@echo "ci: 5 passed, 0 failed"
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4
 
 ci-flow: $(BUILD)/5_global.odb constraints/shift.sdc flow/ci_checks.tcl
 	MODE=func STAGE=5_global $(OPENROAD) -log $(BUILD)/logs/ci_func.log flow/ci_checks.tcl > /dev/null

@@ -398,6 +398,24 @@ it to 14, the value nearest the planned 30,000 cells. The design still comes
 about 20% under the planned size, and the planned size is corrected to about
 24,000 logic cells rather than padded.
 
+Floorplan
+~~~~~~~~~
+
+Each lookup lane's four table banks stand in a column on its flank of the
+die, lane 0 on the west and lane 1 mirrored on the east, with the lane logic
+between the columns. The banks pair up face to face (banks 3 and 2, banks 1
+and 0), because all SRAM pins are on one long edge, so each pair shares one
+channel. The two bitmaps of each lane pair up the same way at the south end of
+the centre, next to the ``qm_clk`` logic and the east pins of the congestion
+bus.
+
+A bank channel carries the nets of two banks out to the lane logic, up to
+about 400 of them. A 200 um channel gives about 600 horizontal tracks on
+Metal3 and Metal5 at the routing adjustments of the flow, where the first
+120 um gave about 370 and global routing overflowed at the channel mouths. A
+soft placement blockage over each channel keeps global placement from filling
+it with logic, while repair may still place buffers there.
+
 About 400 north pins on the 2.66 mm edge give a pitch near 6.5 um. The word
 controls, ``core_rst_n`` and ``core_clk`` sit between byte lanes 8 and 9, and
 the pitch on either side is set so that ``core_clk`` is at the centre.

@@ -7,7 +7,8 @@ plan and the interface document, not from the RTL. It runs in Verilator
 (``--binary --timing``) with the kit's SRAM models and ``+define+FUNCTIONAL``.
 ``core_clk`` takes its period from ``+period_ns`` (8.695 ns) and ``qm_clk``
 runs at 10.0 ns, started 3.37 ns late so that its edges drift against the core
-edges. ``scan_en`` and ``test_mode`` are held at 0.
+edges. ``scan_en`` is held at 0, and ``test_mode`` is 0 except in one stretch of
+the ``qm_reset`` run.
 
 Testbench
 ---------
@@ -44,7 +45,9 @@ updates that the bench's traffic manager sees taken (``qm_cong_valid`` and
   slot;
 * each descriptor, with its channel, port, queue, class and miss bit, in the
   cycle of the word that completes the frame's header window;
-* every counter, which is checked through host register reads.
+* every counter, which is checked through host register reads;
+* every output at 0 within 1 ns of ``core_rst_n`` falling, before the next
+  edge, because the reset is asserted asynchronously.
 
 A buffer manager at the output pairs each port's complete frames with that
 port's descriptors in order, with the rule from the plan's core reset section.
@@ -66,7 +69,10 @@ while still checking that the result is consistent.
 * The table clear takes 512 cycles and ends at most 520 cycles after the
   first accepted cycle, so ``STATUS.TABLE_BUSY`` may read either value from
   480 cycles on. The bench polls it and sends no table command until it
-  reads 0.
+  reads 0. In one place the ``core_reset`` run instead sends a table read in
+  every cycle from 480 to 527 cycles after the first accepted cycle. Each may
+  answer ``BUSY`` or ``OK``, but the answers must change once, from ``BUSY``
+  to ``OK``, by cycle 520.
 
 Counters are read only after 16 idle cycles, because their order against
 events of the last 12 cycles is free. ``PORT_CFG`` defaults are changed only
@@ -76,7 +82,8 @@ Runs
 ----
 
 Each run is selected by ``+test=NAME``, with ``+seed=N`` for another random
-draw. All twelve runs together take about 1 s once built.
+draw. All twelve runs together take under 1 s once built, and the build
+about a minute.
 
 ======================  ======================================================  =========
 run                     what it checks                                          findings
@@ -89,14 +96,17 @@ run                     what it checks                                          
 ``+test=formats``       every start and end byte lane on one port back to       5, 6, 16
                         back; 2-, 3- and 4-octet addresses, NLPID, SNAP and
                         Cisco-HDLC; two starts and two windows in one word;
-                        illegal EA; unrecognized headers; window one word
-                        after the address at spacings 1 to 8; tags 5 to 7 and
-                        host words in traffic
+                        illegal EA, also in the second window of a word;
+                        unrecognized headers; window one word after the
+                        address at spacings 1 to 8; a mode change between
+                        two frames that meet in one word, so that a
+                        Cisco-HDLC octet 2 and a marked Q.922 lookup share
+                        it; tags 5 to 7 and host words in traffic
 ``+test=fcs``           marked frames ending in every lane, back to back and    2, 3, 14
                         spaced, with good and bad FCS; FCS across two words
                         with the last word 10, 11, 60 and 200 cycles later;
                         bits already set; ``in_fcs_next`` that disagrees with
-                        the end mark
+                        the end mark, on every port
 ``+test=split``         4-octet address from lane 13, 3- and 4-octet from       1
                         lane 14, next word 1, 2, 3 cycles (marked) and 4, 5,
                         9, 20 cycles later (``LATE_MARKS``); addresses that
@@ -105,14 +115,22 @@ run                     what it checks                                          
                         malformed words, bad opcodes and addresses, a
                         three-word host frame, planted parity error, duplicate
                         key, table write between two lookups, tags 5 to 7,
-                        mode change with a frame in flight, counter wrap
+                        mode change with a frame in flight, writes to every
+                        kind of counter, counter wrap
 ``+test=core_reset``    core reset with frames open on all ports, words         7, 13
                         dropped until each port's next start, host word in
                         cycle c + 2, table clear then hits again, a second
-                        reset with a line start in cycle c + 2
+                        reset with a line start in cycle c + 2 and table
+                        reads across the end of the clear, a third reset
+                        while a word and both descriptors leave, and a table
+                        write in the first cycle that answers ``OK``,
+                        looked up at once
 ``+test=qm_reset``      qm reset in traffic, ``qm_cong_ready`` low for the      8
                         256-cycle clear, no marks, resend taken in the first
-                        cycle after ready rises, marking resumes
+                        cycle after ready rises, marking resumes; then
+                        traffic and a second qm reset with ``test_mode`` at 1
+                        and ``scan_en`` at 0, where both resets bypass their
+                        synchronizers
 ``+test=collision``     bitmap reads and writes on one row in the same          9
                         cycles, either mark accepted, FCS checked against the
                         mark written
@@ -130,11 +148,81 @@ The findings are numbered as in the design review. Each run prints a
 floorplan and the ECO, and finding 15 the structure of the SRAM pin flops, so
 they are covered by the flow's runs and the RTL, not by the testbench.
 
+Mutants and coverage
+--------------------
+
+``signoff run signoff/sorong_pcl.toml --only mutants,coverage`` judges the
+twelve runs on the RTL of commit "One-hot port select for the header context
+read; merged repeated RTL logic". Both checks need only the sources and run
+in CI.
+
+===========================  ==========  ========  ==================================
+figure                       bar         result    counted
+===========================  ==========  ========  ==================================
+mutants, all modules         26 of 30    30 of 30  3 proved equivalent, 2 set aside
+                                                   by rule, all replaced by new draws
+mutants, control logic       14 of 20    19 of 20  survivor 91, equivalent (below)
+line coverage                90%         100%      765 of 765
+branch coverage              90%         99.6%     223 of 224, one unreachable arm
+===========================  ==========  ========  ==================================
+
+The first draw left five survivors in all modules and one in control logic.
+We answered each with stimulus or a check, never with an RTL change.
+
+=================================================  ======================  ==================================
+mutant                                             run that now fails      what was added
+=================================================  ======================  ==================================
+``rewrite``: ``mark_source[0] == MARK_LANE1``      ``formats +seed=3``     a mode change between two frames
+with bit 1 stuck at 0, so ``MARK_NONE`` reads as                           that meet in one word of port 2,
+``MARK_LANE1``                                                             so octet 2 of a Cisco-HDLC frame
+                                                                           shares a word with a marked
+                                                                           Q.922 lookup in lane 1
+``sorong_pcl``: one port's compare in              ``fcs +seed=4``         ``in_fcs_next`` that disagrees
+``fcs_next_error_events`` stuck at 0                                       with the end mark on every port,
+                                                                           not only port 1
+``reset_sync`` of ``qm_clk``: ``rst_in_n``         ``qm_reset``            traffic and a qm reset with
+stuck at 0 behind ``test_mode``                                            ``test_mode`` at 1
+``descriptor_out``: ``desc0_class`` never reset    ``core_reset``          every output checked 1 ns after
+                                                                           ``core_rst_n`` falls, and a reset
+                                                                           while both descriptors leave
+``header_extract`` (second extractor): EA of       ``formats +seed=3``     illegal 2- and 4-octet addresses
+octet 4 stuck at 1 in ``window_legal``                                     in the second header window of a
+                                                                           word
+=================================================  ======================  ==================================
+
+Each new check was seen to fail on its mutant (for example ``outputs not
+cleared at once when core_rst_n fell`` and ``register 35 reads 7, expected 8
+to 8``). The probe across the end of the table clear was seen to fail on an
+RTL copy in which ``TABLE_BUSY`` rose again for one cycle after the clear
+(``table read in cycle 514 after the first accepted cycle answered 82``). In
+the runs the first table command that answers ``OK`` is presented 511 cycles
+after the first accepted cycle.
+
+Survivor 91 is ``~clear_last`` stuck at 1 in ``host_config``, which makes
+``clear_write`` stay high for one cycle after the clear. That extra write puts
+zeros into row 0 of every bank, which the clear has just zeroed, in the first
+cycle in which ``TABLE_BUSY`` is 0. A host table command accepted in that
+cycle reaches the banks one cycle later, so it is not lost, and the lookup
+that the write blocks would have missed in the empty table anyway. No output
+changes, but the proof runs out of time on the table contents, so it stays a
+survivor. The ``core_reset`` run writes an entry in exactly that first cycle
+and looks it up, which passes with and without the mutant. signoff has no
+setting that lists a single mutant as equivalent (``[[mutants.keep]]`` takes
+a whole module out of the draw), so it is recorded here.
+
+The one branch arm that is never taken is the ``b_lookup_slot`` arm of
+``side.desc_source[0]`` in ``header_context`` when the continuing frame's
+window does not complete in the word. A continuing frame whose address
+completes in a word either ends in that word or fills all 16 lanes, so its
+window always completes there too. It can be excluded with a written reason
+in ``[[coverage.exclude]]``, which gives 100% of branches.
+
 Not checked
 -----------
 
-Scan shift and the scan chains are left to the scan simulation. A table entry
-with bad parity and its valid bit clear, two bad entries matching one key,
-``in_fcs_next`` of 0 on a word whose frame then ends in lanes 0 to 2, and a
-marked frame whose ``in_fcs_next`` disagrees with its end mark are not
-driven, because the interface leaves their result open.
+Scan shift and the scan chains are left to the scan simulation, and
+``scan_en`` stays 0 in every run. A table entry with bad parity and its valid
+bit clear, two bad entries matching one key, ``in_fcs_next`` of 0 on a word
+whose frame then ends in lanes 0 to 2, and a marked frame whose
+``in_fcs_next`` disagrees with its end mark are not driven, because the
+interface leaves their result open.

@@ -20,7 +20,7 @@ set rounds 0
 while {[check_antennas -report_file $reports/route_antennas_$rounds.txt] && $rounds < 3} {
     incr rounds
     remove_fillers
-    repair_antennas -iterations 5 -ratio_margin 30
+    repair_antennas -ratio_margin 30
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route {*}$route_args

@@ -9,7 +9,7 @@ set ::flow_views 1
 open_stage 9_final 1
 read_spef $build/9_final.spef
 
-write_timing_model -corner $corner -library_name sorong_pcl_$corner $views/sorong_pcl_$corner.lib
+write_timing_model -scene $corner -library_name sorong_pcl_$corner $views/sorong_pcl_$corner.lib
 
 # Corner-free views from the slow session
 if {$corner eq "slow"} {

@@ -2,6 +2,8 @@
 include = ["signoff/sorong_pcl.limits.toml", "signoff/$variant.toml"]
 name = "sorong_pcl-$variant"
 design = "design.json"
+# Twelve SRAMs on a 4.4 mm2 die: the decks and the gate-level runs take longer
+patience = 3
 
 [vars]
 variant = "base"

@@ -37,13 +37,9 @@ package pcl_model_pkg;
     return {2'(port), 2'(format), ident};
   endfunction
 
+  // the output word, with fcs_next always 0, and both descriptor channels
   typedef struct packed {
-    bit         valid;
-    bit [2:0]   port;
-    bit [127:0] data;
-    bit [15:0]  lane_valid;
-    bit [15:0]  sof;
-    bit [15:0]  eof;
+    word_t      word;
     bit [1:0]   desc_valid;
     bit [3:0]   desc_port;
     bit [23:0]  desc_queue;
@@ -52,7 +48,7 @@ package pcl_model_pkg;
   } observed_t;
 
   class frame_rec;
-    int id;
+    int id = -1;
     int epoch;
     int port;
     int mode;
@@ -63,9 +59,9 @@ package pcl_model_pkg;
     int address_length;
     int format;
     bit [22:0] ident;
-    int octet2_cycle;
+    int octet2_cycle = -1;
     bit [7:0] octet2_in;
-    int lookup_cycle;
+    int lookup_cycle = -1;
     real lookup_time;
     bit late;
     bit late_listed;
@@ -80,36 +76,6 @@ package pcl_model_pkg;
     bit header_error;
     bit mark_resolved;
     bit [7:0] delta;
-
-    function new();
-      id = -1;
-      epoch = 0;
-      port = 0;
-      mode = 0;
-      start_cycle = 0;
-      address_done = 0;
-      legal = 0;
-      address_length = 0;
-      format = 0;
-      ident = 0;
-      octet2_cycle = -1;
-      octet2_in = 0;
-      lookup_cycle = -1;
-      lookup_time = 0.0;
-      late = 0;
-      late_listed = 0;
-      clearing = 0;
-      hit = 0;
-      entry = 0;
-      window_done = 0;
-      window_lane = 0;
-      queue = 0;
-      service_class = 0;
-      miss = 0;
-      header_error = 0;
-      mark_resolved = 0;
-      delta = 0;
-    endfunction
   endclass
 
   class expect_word;
@@ -117,12 +83,8 @@ package pcl_model_pkg;
     int due;
     bit host;
     int host_tag;
-    bit [2:0] port;
-    bit [127:0] data;
+    word_t word;
     bit [127:0] dont_care;
-    bit [15:0] lane_valid;
-    bit [15:0] sof;
-    bit [15:0] eof;
     int role[16];
     int fcs_index[16];
     int fcs_start[16];
@@ -132,28 +94,6 @@ package pcl_model_pkg;
     bit counter_check;
     int counter_low;
     int counter_high;
-
-    function new();
-      cycle_in = 0;
-      due = 0;
-      host = 0;
-      host_tag = -1;
-      port = 0;
-      data = 0;
-      dont_care = 0;
-      lane_valid = 0;
-      sof = 0;
-      eof = 0;
-      counter_check = 0;
-      counter_low = 0;
-      counter_high = 0;
-      for (int i = 0; i < 16; i++) begin
-        role[i] = ROLE_PLAIN;
-        fcs_index[i] = 0;
-        fcs_start[i] = 0;
-        lane_frame[i] = null;
-      end
-    endfunction
   endclass
 
   // one congestion change, or a bitmap clear (queue -1), in effect between start and finish
@@ -177,6 +117,7 @@ package pcl_model_pkg;
     int counter_low[256];
     int counter_high[256];
     bit clearing;
+    bit clear_ending;
     bit in_reset;
     int accept_from;
     int epoch;
@@ -221,40 +162,10 @@ package pcl_model_pkg;
       this.core_period = core_period;
       this.qm_period = qm_period;
       this.run_name = run_name;
-      errors = 0;
-      now = 0;
-      epoch = 0;
-      frame_count = 0;
-      host_count = 0;
-      peak_lookups = 0;
-      words_checked = 0;
-      descriptors_checked = 0;
-      marks_seen = 0;
-      uncertain_marks = 0;
-      uncertain_marked = 0;
-      in_reset = 1;
-      accept_from = 0;
-      clearing = 1;
       latency_min = 1 << 30;
       latency_max = -1;
-      for (int w = 0; w < 4; w++) for (int r = 0; r < 512; r++) table_ram[w][r] = '0;
-      for (int a = 0; a < 256; a++) begin
-        counter_low[a] = 0;
-        counter_high[a] = 0;
-      end
-      for (int p = 0; p < 4; p++) begin
-        port_config[p] = 0;
-        in_frame[p] = 0;
-        open_frame[p] = null;
-        dropping[p] = 1;
-        fcs_expect[p] = 0;
-        fcs_frame[p] = null;
-        bm_open[p] = 0;
-        bm_frame[p] = -1;
-        bm_complete[p] = 0;
-        bm_discarded[p] = 0;
-        bm_dropped_desc[p] = 0;
-      end
+      clear_core_state();
+      foreach (bm_frame[p]) bm_frame[p] = -1;
     endfunction
 
     function void error(string text);
@@ -300,27 +211,15 @@ package pcl_model_pkg;
       bit value = 0;
       real value_time = -1.0;
       bit unknown = 0;
-      cong_event e;
-      foreach (clears[i]) begin
-        e = clears[i];
-        if (e.finish <= read_low) begin
-          if (e.start > value_time) begin
-            value = 0;
-            value_time = e.start;
-          end
-        end else if (e.start <= read_high) begin
-          unknown = 1;
-        end
-      end
-      for (int i = 0; i < row_events[queue >> 4].size(); i++) begin
-        e = row_events[queue >> 4][i];
-        if (e.finish <= read_low) begin
-          if (e.queue == queue && e.start >= value_time) begin
-            value = e.value;
-            value_time = e.start;
-          end
-        end else if (e.start <= read_high) begin
-          unknown = 1;
+      cong_event events[$] = {clears, row_events[queue >> 4]};
+
+      // clears come first, so a change taken at the same time as a clear stands
+      foreach (events[i]) begin
+        if (events[i].finish > read_low) begin
+          if (events[i].start <= read_high) unknown = 1;
+        end else if ((events[i].queue < 0 || events[i].queue == queue) && events[i].start >= value_time) begin
+          value = events[i].value;
+          value_time = events[i].start;
         end
       end
       if (unknown) return EITHER;
@@ -375,11 +274,11 @@ package pcl_model_pkg;
 
     // core reset
 
-    function void core_reset_assert(int cycle);
-      expected.delete();
+    // what a core reset clears, also the state at power-up
+    function void clear_core_state();
       in_reset = 1;
-      epoch++;
       clearing = 1;
+      for (int w = 0; w < 4; w++) for (int r = 0; r < 512; r++) table_ram[w][r] = '0;
       for (int a = 0; a < 256; a++) begin
         counter_low[a] = 0;
         counter_high[a] = 0;
@@ -392,7 +291,12 @@ package pcl_model_pkg;
         fcs_expect[p] = 0;
         fcs_frame[p] = null;
       end
-      for (int w = 0; w < 4; w++) for (int r = 0; r < 512; r++) table_ram[w][r] = '0;
+    endfunction
+
+    function void core_reset_assert(int cycle);
+      expected.delete();
+      epoch++;
+      clear_core_state();
     endfunction
 
     function void core_reset_release(int cycle, real t);
@@ -422,15 +326,9 @@ package pcl_model_pkg;
       expect_word e = new();
       e.cycle_in = cycle;
       e.due = cycle + LATENCY;
-      e.port = w.port;
-      e.data = w.data;
-      e.dont_care = '0;
-      e.lane_valid = w.lane_valid;
-      e.sof = w.sof;
-      e.eof = w.eof;
-      e.host = 0;
+      e.word = w;
+      e.word.fcs_next = 0;
       e.host_tag = -1;
-      e.counter_check = 0;
       return e;
     endfunction
 
@@ -554,9 +452,9 @@ package pcl_model_pkg;
         end
         if (first < 0) return;
         for (int i = 0; i < first; i++) begin
-          e.lane_valid[i] = 0;
-          e.sof[i] = 0;
-          e.eof[i] = 0;
+          e.word.lane_valid[i] = 0;
+          e.word.sof[i] = 0;
+          e.word.eof[i] = 0;
           e.role[i] = ROLE_EMPTIED;
         end
         dropping[p] = 0;
@@ -666,10 +564,19 @@ package pcl_model_pkg;
         case (opcode)
           OP_NOP: if (address != 0) status = ST_ERROR;
           OP_TABLE_WRITE, OP_TABLE_READ: begin
-            if (address[15:11] != 0) status = ST_ERROR;
-            else if (clearing) status = ST_BUSY;
+            if (address[15:11] != 0) begin
+              status = ST_ERROR;
+            end else if (clearing && clear_ending && opcode == OP_TABLE_READ) begin
+              // the clear may end in this cycle, and a cleared entry reads as the zeros sent
+              status = ST_BUSY;
+              e.dont_care[9] = 1;
+              if (table_ram[address[10:9]][address[8:0]] != 0) error("bench: clear probe on a written entry");
+            end else if (clearing) begin
+              if (clear_ending) error("bench: table write while the end of the clear is unknown");
+              status = ST_BUSY;
+            end
             else if (opcode == OP_TABLE_WRITE) table_ram[address[10:9]][address[8:0]] = payload;
-            else e.data[95:32] = table_ram[address[10:9]][address[8:0]];
+            else e.word.data[95:32] = table_ram[address[10:9]][address[8:0]];
           end
           OP_REG_WRITE: begin
             if (address[15:8] != 0 || !register_readable(address[7:0]) || address[7:0] == REG_STATUS) begin
@@ -685,16 +592,16 @@ package pcl_model_pkg;
             if (address[15:8] != 0 || !register_readable(address[7:0])) begin
               status = ST_ERROR;
             end else begin
-              e.data[95:32] = '0;
+              e.word.data[95:32] = '0;
               if (address[7:0] == REG_STATUS) begin
-                if (!clearing) e.data[32] = 0;
-                else if (cycle < accept_from + 480) e.data[32] = 1;
+                if (!clearing) e.word.data[32] = 0;
+                else if (cycle < accept_from + 480) e.word.data[32] = 1;
                 else e.dont_care[32] = 1;
                 flag = flag_possible(sample_time, 4.0 * core_period, 13.0 * core_period);
-                e.data[33] = flag == ONLY_1;
+                e.word.data[33] = flag == ONLY_1;
                 e.dont_care[33] = flag == EITHER;
               end else if (address[7:0] < 8'h40 && address[3:0] == REG_PORT_CFG) begin
-                e.data[63:32] = port_config[address[5:4]];
+                e.word.data[63:32] = port_config[address[5:4]];
               end else begin
                 e.counter_check = 1;
                 e.counter_low = counter_low[address[7:0]];
@@ -707,7 +614,7 @@ package pcl_model_pkg;
         endcase
       end
       if (status == ST_ERROR) count(int'(REG_HOST_ERRORS));
-      e.data[15:8] = status;
+      e.word.data[15:8] = status;
       expected.push_back(e);
     endfunction
 
@@ -756,14 +663,14 @@ package pcl_model_pkg;
     endfunction
 
     function void buffer_manager(int cycle, expect_word e, observed_t o);
-      int p = e.port;
+      int p = e.word.port;
       foreach (e.desc[k]) begin
         bm_desc_cycle[p].push_back(cycle);
         bm_desc_frame[p].push_back(e.desc[k].id);
       end
       for (int i = 0; i < 16; i++) begin
-        if (!o.lane_valid[i] || e.lane_frame[i] == null) continue;
-        if (o.sof[i]) begin
+        if (!o.word.lane_valid[i] || e.lane_frame[i] == null) continue;
+        if (o.word.sof[i]) begin
           if (bm_open[p]) begin
             bm_discarded[p]++;
             while (bm_desc_cycle[p].size() > 0 && bm_desc_cycle[p][0] < cycle) begin
@@ -775,7 +682,7 @@ package pcl_model_pkg;
           bm_open[p] = 1;
           bm_frame[p] = e.lane_frame[i].id;
         end
-        if (o.eof[i]) begin
+        if (o.word.eof[i]) begin
           if (!bm_open[p]) begin
             error($sformatf("buffer manager: port %0d end without a start", p));
           end else if (bm_desc_frame[p].size() == 0) begin
@@ -803,28 +710,28 @@ package pcl_model_pkg;
       if (latency < latency_min) latency_min = latency;
       if (latency > latency_max) latency_max = latency;
       if (e.due != cycle) error($sformatf("word presented in cycle %0d left after %0d cycles", e.cycle_in, latency));
-      if (o.port != e.port) error($sformatf("out_port %0d, expected %0d", o.port, e.port));
-      if (o.lane_valid != e.lane_valid || o.sof != e.sof || o.eof != e.eof)
-        error($sformatf("port %0d lanes valid %04h sof %04h eof %04h, expected %04h %04h %04h", e.port,
-                        o.lane_valid, o.sof, o.eof, e.lane_valid, e.sof, e.eof));
+      if (o.word.port != e.word.port) error($sformatf("out_port %0d, expected %0d", o.word.port, e.word.port));
+      if ({o.word.lane_valid, o.word.sof, o.word.eof} != {e.word.lane_valid, e.word.sof, e.word.eof})
+        error($sformatf("port %0d lanes valid %04h sof %04h eof %04h, expected %04h %04h %04h", e.word.port,
+                        o.word.lane_valid, o.word.sof, o.word.eof, e.word.lane_valid, e.word.sof, e.word.eof));
 
       if (e.host) begin
-        if (((o.data ^ e.data) & ~e.dont_care) != 0)
-          error($sformatf("host response %032h, expected %032h", o.data, e.data));
+        if (((o.word.data ^ e.word.data) & ~e.dont_care) != 0)
+          error($sformatf("host response %032h, expected %032h", o.word.data, e.word.data));
         if (e.counter_check) begin
-          int value = int'(o.data[47:32]);
+          int value = int'(o.word.data[47:32]);
           if (((value - e.counter_low) & 16'hFFFF) > ((e.counter_high - e.counter_low) & 16'hFFFF))
-            error($sformatf("register %02h reads %0d, expected %0d to %0d", e.data[23:16], value,
+            error($sformatf("register %02h reads %0d, expected %0d to %0d", e.word.data[23:16], value,
                             e.counter_low & 16'hFFFF, e.counter_high & 16'hFFFF));
         end
-        host_response[e.host_tag] = o.data;
+        host_response[e.host_tag] = o.word.data;
         words_checked++;
         return;
       end
 
       for (int i = 0; i < 16; i++) begin
-        seen = o.data[8*i+:8];
-        want = e.data[8*i+:8];
+        seen = o.word.data[8*i+:8];
+        want = e.word.data[8*i+:8];
         f = e.lane_frame[i];
         case (e.role[i])
           ROLE_EMPTIED: continue;
@@ -833,7 +740,7 @@ package pcl_model_pkg;
             continue;
           end
           ROLE_FCS, ROLE_FCS_LOOSE: begin
-            if (!f.mark_resolved) error($sformatf("bench: port %0d FCS before octet 2", e.port));
+            if (!f.mark_resolved) error($sformatf("bench: port %0d FCS before octet 2", e.word.port));
             if (e.role[i] == ROLE_FCS_LOOSE && f.delta != 0) continue;
             correction = crc_difference(f.delta, e.fcs_start[i] - 3);
             want ^= correction[8*e.fcs_index[i]+:8];
@@ -842,7 +749,7 @@ package pcl_model_pkg;
         endcase
         if (seen != want)
           error($sformatf("port %0d lane %0d is %02h, expected %02h (word of cycle %0d, role %0d)",
-                          e.port, i, seen, want, e.cycle_in, e.role[i]));
+                          e.word.port, i, seen, want, e.cycle_in, e.role[i]));
       end
       foreach (e.late_frames[k]) resolve_late(e.late_frames[k]);
       buffer_manager(cycle, e, o);
@@ -881,19 +788,18 @@ package pcl_model_pkg;
     function void check_cycle(int cycle, observed_t o);
       expect_word e = null;
       now = cycle;
-      if (o.valid) begin
+      if (o.word.valid) begin
         if (expected.size() == 0) begin
-          error($sformatf("unexpected word on port %0d", o.port));
+          error($sformatf("unexpected word on port %0d", o.word.port));
         end else begin
           e = expected.pop_front();
           compare(cycle, e, o);
         end
       end else begin
-        if (o.port != 0 || o.data != 0 || o.lane_valid != 0 || o.sof != 0 || o.eof != 0)
-          error("out_ fields not 0 while out_valid is 0");
+        if (o.word != '0) error("out_ fields not 0 while out_valid is 0");
         if (expected.size() > 0 && expected[0].due < cycle - 2) begin
           e = expected.pop_front();
-          error($sformatf("word presented in cycle %0d on port %0d never left", e.cycle_in, e.port));
+          error($sformatf("word presented in cycle %0d on port %0d never left", e.cycle_in, e.word.port));
           e = null;
         end
       end

@@ -140,12 +140,7 @@ module sorong_pcl_tb;
 
   function automatic observed_t observe();
     observed_t o;
-    o.valid = out_valid;
-    o.port = out_port;
-    o.data = out_data;
-    o.lane_valid = out_lane_valid;
-    o.sof = out_sof;
-    o.eof = out_eof;
+    o.word = {out_valid, out_port, out_data, out_lane_valid, out_sof, out_eof, 2'd0};
     o.desc_valid = {desc1_valid, desc0_valid};
     o.desc_port = {desc1_port, desc0_port};
     o.desc_queue = {desc1_queue, desc0_queue};
@@ -162,13 +157,8 @@ module sorong_pcl_tb;
       model.check_cycle(cycle, observe());
       if (out_valid && out_port < 4 && cycle >= measure_from && cycle <= measure_to) payload_words++;
     end
-    in_valid = w.valid;
-    in_port = w.valid ? w.port : 3'd0;
-    in_data = w.valid ? w.data : 128'd0;
-    in_lane_valid = w.valid ? w.lane_valid : 16'd0;
-    in_sof = w.valid ? w.sof : 16'd0;
-    in_eof = w.valid ? w.eof : 16'd0;
-    in_fcs_next = w.valid ? w.fcs_next : 2'd0;
+    if (!w.valid) w = '0;
+    {in_valid, in_port, in_data, in_lane_valid, in_sof, in_eof, in_fcs_next} = w;
     model.process_word(cycle, $realtime - 1.0 + core_period, w);
   endtask
 
@@ -187,9 +177,13 @@ module sorong_pcl_tb;
 
   // resets
 
+  // The outputs are checked again 1 ns after the reset falls, because the
+  // reset is asserted asynchronously and must not wait for the next edge.
   task automatic core_reset_assert();
     core_rst_n = 0;
     model.core_reset_assert(cycle);
+    #1;
+    if (observe() != '0) model.error("outputs not cleared at once when core_rst_n fell");
   endtask
 
   task automatic core_reset_release();
@@ -304,6 +298,42 @@ module sorong_pcl_tb;
       idle(8);
     end
     model.error("table clear never ended");
+  endtask
+
+  // Table reads in every cycle across the end of the clear. They must answer
+  // BUSY up to one cycle and OK from then on, by 520 cycles after the first
+  // accepted cycle. Gives that cycle as an offset from the first accepted one.
+  task automatic probe_clear_end(output int offset);
+    int tags[$];
+    int presented[$];
+    int first_ok = -1;
+    bit [7:0] status;
+    if (cycle + 1 > model.accept_from + 480) model.error("bench: clear probe started late");
+    while (cycle + 1 < model.accept_from + 480) idle(1);
+    model.clear_ending = 1;
+    for (int k = 0; k < 48; k++) begin
+      tags.push_back(model.host_count);
+      presented.push_back(cycle + 1);
+      host(OP_TABLE_READ, 16'h0000, 0);
+    end
+    model.clear_ending = 0;
+    idle(LATENCY + 2);
+    foreach (tags[k]) begin
+      status = model.host_response.exists(tags[k]) ? model.host_response[tags[k]][15:8] : 8'h00;
+      if (first_ok < 0 && status == ST_OK) first_ok = k;
+      else if (status != ((first_ok < 0) ? ST_BUSY : ST_OK))
+        model.error($sformatf("table read in cycle %0d after the first accepted cycle answered %02h",
+                              presented[k] - model.accept_from, status));
+    end
+    offset = 0;
+    if (first_ok < 0) begin
+      model.error("table reads still BUSY 527 cycles after the first accepted cycle");
+    end else begin
+      offset = presented[first_ok] - model.accept_from;
+      if (offset > 520) model.error($sformatf("first table read answered OK %0d cycles after the first accepted cycle", offset));
+    end
+    model.table_clear_seen();
+    $display("core reset: first table command answered OK %0d cycles after the first accepted cycle", offset);
   endtask
 
   task automatic check_counters();
@@ -652,6 +682,17 @@ module sorong_pcl_tb;
       drain(p);
     end
 
+    // illegal addresses in the second header window of a word
+    for (int k = 0; k < 2; k++) begin
+      streams[3].align(8);
+      streams[3].push_frame(circuit_frame(pick_circuit(3), 12, HDR_IPV4, 0, 0));
+      f = circuit_frame(k ? marked2 : marked4, 10, HDR_IPV4, 0, 0);
+      if (k) f[0][0] = 1;
+      else f[3][0] = 0;
+      streams[3].push_frame(fix_fcs(f));
+    end
+    drain(3);
+
     // illegal addresses on circuits that would be marked
     f = circuit_frame(marked2, 40, HDR_IPV4, 0, 0);
     streams[3].push_frame(f);
@@ -691,6 +732,9 @@ module sorong_pcl_tb;
     streams[2].push_frame(fix_fcs(f));
     settle();
 
+    // mode changes between two frames that meet in one word of port 2
+    mode_change_in_word();
+
     // tags 5 to 7 and host words between line words
     dropped = new(5);
     for (int k = 0; k < 240; k++) begin
@@ -714,6 +758,29 @@ module sorong_pcl_tb;
     review("finding 5 (pending result read too early): header window one word after the address, spacings 1 to 8");
     review("finding 6 (host and tags 5 to 7): tag 5 to 7 and host words in traffic, per-port FRAMES and DROPPED_WORDS");
     review("finding 16 (illegal EA): EA=1 in octet 1 and EA=0 in octets 1 to 4 give a miss, no mark and HEADER_ERRORS");
+  endtask
+
+  // The frame continuing into the word keeps its old mode and the one that
+  // starts there takes the new one, so octet 2 of a Cisco-HDLC frame and a
+  // marked Q.922 lookup meet in one word, in both orders.
+  task automatic mode_change_in_word();
+    circuit cisco = pick_circuit(2);
+    circuit marked = make_circuit(2, 2, pool_queue(1), pool_queue(1), 1, 1);
+    bit cisco_first;
+    install(marked);
+    drain(2);
+    for (int k = 0; k < 4; k++) begin
+      cisco_first = (k % 2 == 0);
+      streams[2].align(15);
+      streams[2].push_frame(circuit_frame(cisco_first ? cisco : marked, 8, HDR_IPV4, 0, 0));
+      streams[2].push_frame(circuit_frame(cisco_first ? marked : cisco, 20, HDR_IPV4, 0, 0));
+      send(2);
+      reg_write(8'h20, port_config_word(!cisco_first, 12'hF22, 3'd3));
+      drain(2);
+    end
+
+    // port 2 is back in Cisco-HDLC mode, so the Q.922 circuit leaves the list
+    if (circuits[$] == marked) void'(circuits.pop_back());
   endtask
 
   // marking and FCS correction
@@ -756,6 +823,8 @@ module sorong_pcl_tb;
     word_t w;
     int octets;
     int gaps[4] = '{10, 11, 60, 200};
+    int fcs_rest[4] = '{1, 3, 2, 3};
+    bit [1:0] fcs_claim[4] = '{2'd3, 2'd2, 2'd1, 2'd1};
 
     standard_setup();
     for (int p = 0; p < 4; p++) begin
@@ -784,17 +853,20 @@ module sorong_pcl_tb;
     streams[0].push_frame(circuit_frame(marked[0][1], 40, HDR_IPV4, 0, 2'b10));
     drain(0);
 
-    // in_fcs_next that disagrees with the end mark, on a frame that is not marked
-    c = make_circuit(1, 3, 12'h0, 12'h0, 0, 0);
-    drain(1);
-    streams[1].align(5);
-    streams[1].push_frame(circuit_frame(c, 46, HDR_IPV4, 0, 0));
-    while (streams[1].items.size() > 3) begin
-      w = streams[1].pop_word();
-      if (streams[1].items.size() <= 3) w.fcs_next = 2'd2;
-      step(w);
+    // in_fcs_next that disagrees with the end mark, on frames that are not marked, every port
+    for (int p = 0; p < 4; p++) begin
+      octets = (p == 2) ? 0 : 2 + p % 3;
+      c = make_circuit(p, octets, 12'h0, 12'h0, 0, 0);
+      drain(p);
+      streams[p].align(5);
+      streams[p].push_frame(circuit_frame(c, 43 + fcs_rest[p], HDR_IPV4, 0, 0));
+      while (streams[p].items.size() > fcs_rest[p]) begin
+        w = streams[p].pop_word();
+        if (streams[p].items.size() <= fcs_rest[p]) w.fcs_next = fcs_claim[p];
+        step(w);
+      end
+      send(p);
     end
-    send(1);
 
     random_traffic(200);
     settle();
@@ -885,6 +957,10 @@ module sorong_pcl_tb;
     reg_write(8'h10, port_config_word(0, 12'hF11, 3'd2));
     reg_write(8'h22, 32'h1234);
     host_wait(OP_REG_READ, 16'h0022, 0, response);
+    reg_write(REG_DROPPED_WORDS, 32'hFFFD);
+    reg_write(REG_PARITY_ERRORS, 32'h00A5);
+    reg_write(REG_HOST_ERRORS, 32'h5A00);
+    host_wait(OP_REG_READ, {8'h00, REG_PARITY_ERRORS}, 0, response);
     host_wait(OP_REG_READ, {8'h00, REG_STATUS}, 0, response);
 
     // commands answered ERROR
@@ -1018,6 +1094,8 @@ module sorong_pcl_tb;
     int discarded[4];
     int dropped[4];
     int want_dropped[4] = '{1, 0, 0, 1};
+    int clear_offset;
+    circuit c;
 
     standard_setup();
     random_traffic(150);
@@ -1082,8 +1160,32 @@ module sorong_pcl_tb;
     idle(1);
     send(0);
     drain(0);
-    random_traffic(100);
-    wait_table_ready();
+    random_traffic(300);
+    probe_clear_end(clear_offset);
+    configure_ports();
+    settle();
+
+    // third reset while a word and both descriptors leave
+    c = make_circuit(3, 2, 12'h0, 12'h0, 0, 0);
+    drain(3);
+    streams[3].align(8);
+    streams[3].push_frame(circuit_frame(c, 12, HDR_IPV4, 0, 0));
+    streams[3].push_frame(circuit_frame(c, 8, HDR_IPV4, 0, 0));
+    drain(3);
+    for (int k = 0; k < LATENCY + 2 && observe().desc_valid != 2'b11; k++) idle(1);
+    if (observe().desc_valid != 2'b11 || out_valid != 1) model.error("bench: no word with two descriptors to reset on");
+    core_reset_assert();
+    idle(3);
+    core_reset_release();
+
+    // a table write in the first cycle that answers OK, then a lookup of it
+    while (cycle + 1 < model.accept_from + clear_offset) idle(1);
+    model.table_clear_seen();
+    c = make_circuit(0, 2, 12'h0A1, 12'h0, 0, 0);
+    install(c);
+    streams[0].align(0);
+    streams[0].push_frame(circuit_frame(c, 20, HDR_IPV4, 0, 0));
+    drain(0);
     settle();
     check_counters();
     $display("core reset: buffer manager completed %0d %0d %0d %0d frames, discarded %0d %0d %0d %0d",
@@ -1131,6 +1233,28 @@ module sorong_pcl_tb;
       model.error($sformatf("bitmap clear took %0d qm_clk cycles", qm_clear_cycles));
     if (first_take_delay != 1) model.error($sformatf("first update taken %0d cycles after ready rose", first_take_delay));
     if (marks_before == 0 || model.marks_seen == marks_during) model.error("marking not seen before the reset or after the resend");
+
+    // Test mode with scan_en low, as in scan capture: the synchronizers are
+    // bypassed, so the pins reset both domains directly and traffic runs on.
+    test_mode = 1;
+    random_traffic(100);
+    qm_reset_assert();
+    random_traffic(20);
+    qm_reset_release();
+    for (int q = 0; q < 4096; q++) if (cong_state[q]) congest(12'(q), 1);
+    for (int k = 0; k < 800 && !qm_ready_seen; k++) random_traffic(1);
+    if (!qm_ready_seen) model.error("qm_cong_ready never rose after a reset in test mode");
+    marks_during = model.marks_seen;
+    random_traffic(300);
+    test_mode = 0;
+    random_traffic(100);
+    settle();
+    check_counters();
+    $display("qm reset in test mode: clear took %0d qm cycles, %0d marks after the resend", qm_clear_cycles,
+             model.marks_seen - marks_during);
+    if (qm_clear_cycles < 256 || qm_clear_cycles > 264)
+      model.error($sformatf("bitmap clear in test mode took %0d qm_clk cycles", qm_clear_cycles));
+    if (model.marks_seen == marks_during) model.error("no marking after the reset in test mode");
     review("finding 8 (qm reset loses standing congestion): ready low through the clear, no marks, resend taken in the first cycle");
   endtask
 
