@@ -20,7 +20,7 @@ export CLOCK_PERIOD_PS := 8695
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/common.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn global place cts groute droute final gds views signoff own-checks \
+.PHONY: all synth floorplan scan pdn global place cts groute droute final gds views signoff own-checks eco-size \
 	ci ci-flow ci-signoff early check-floorplan check-floorplan-fault placed-image routed-image clean-flow
 
 all: gds views
@@ -93,6 +93,12 @@ $(BUILD)/views/sorong_pcl_%.lib: flow/views.tcl $(FLOW_COMMON) $(BUILD)/9_final.
 
 # The final netlist is written by the final stage
 $(BUILD)/9_final.v $(BUILD)/9_final.def $(BUILD)/9_final.spef: $(BUILD)/9_final.odb
+
+# ECO size on the parasitics of the last whole sign-off run
+SIGNOFF_PARASITICS ?= build/signoff/sorong_pcl-base/parasitics
+eco-size: flow/eco_size.tcl $(BUILD)/9_final.odb
+	SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(OPENROAD) -log $(BUILD)/logs/eco_size.log flow/eco_size.tcl > /dev/null
+	cat $(BUILD)/reports/eco_size.txt
 
 # The project's own checks, then the whole sign-off on the final layout in
 # both modes at every corner

@@ -47,3 +47,10 @@ set_input_delay {*}$qm_edge -max 12.0 $qm_inputs
 set_input_delay {*}$qm_edge -min 0.0 $qm_inputs
 set_output_delay {*}$qm_edge -max 12.0 $qm_outputs
 set_output_delay {*}$qm_edge -min 0.0 $qm_outputs
+
+# Bitmap-ready flag into its core_clk synchronizer. While scan_en is 1 every
+# flop takes its scan input, so the synchronizer's data pin captures nothing
+# in this mode and its hold check is removed. Its setup keeps the bound.
+set ready_flag [get_cells u_cong.ready_q*]
+set ready_sync [get_pins u_ready_sync.meta_q*/D]
+set_false_path -hold -from $ready_flag -to $ready_sync

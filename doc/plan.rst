@@ -387,7 +387,7 @@ The macros take 8 x 784.48 x 191.34 plus 4 x 419.95 x 136.97 um2, or
 to 20% of growth from the tree, repair and scan. At 50% utilization the core
 is then near 4.4 mm2, and with the 1.6 to 1 aspect ratio the die is near
 2,660 x 1,660 um. The outline is fixed at RTL freeze from the measured
-synthesized area and the growth seen in the first full pass.
+synthesized area and the growth seen in the first full pass (see RTL freeze).
 
 A window of 12 bytes holds a 4-octet address, control, pad, NLPID and the
 SNAP header, and the plan set ``HEADER_BYTES`` to 12 with 10 to 14 allowed once
@@ -422,3 +422,32 @@ the pitch on either side is set so that ``core_clk`` is at the centre.
 
 The static IR drop budget is 3% of 1.2 V per rail (36 mV), all of it for this
 level because it has no hierarchy below it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 190373f. The first full pass to GDS (run
+signoff-base) gives these figures.
+
+=====================================  =====================================
+figure                                 value
+=====================================  =====================================
+standard cells at synthesis            509,290 um2 (27,068 cells)
+standard cells in the routed base      768,799 um2 (37,622 placed cells)
+growth from synthesis to routing       51%
+SRAMs                                  1,430,901 um2
+core at 50% utilization, 1.6 to 1      2,653 x 1,658 um (4.40 mm2)
+die around that core                   2,684 x 1,689 um
+die and core of the routed base        2,660.16 x 1,659.42 um, 2,629.44 x 1,629.18 um
+utilization of the routed base         51.3%
+=====================================  =====================================
+
+The growth is mostly scan (6,536 scan flops replace plain ones), the clock
+trees (about 1,900 size-16 buffers, because the kit's fanout limit of 8 holds
+on clock nets), 662 hold delay cells, 1,529 antenna diodes (1,384 of them
+beside SRAM pins) and 1,206 shared tie cells. The routed base is 1.3 points
+over 50% and routes with no overflow, so the outline stays as it is.
+
+After freeze an RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
+
