@@ -20,7 +20,7 @@ export CLOCK_PERIOD_PS := 8695
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/common.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn global place cts groute droute final gds views signoff own-checks eco-size \
+.PHONY: all synth floorplan scan pdn global place cts groute droute final gds views signoff own-checks eco-size clock-report \
 	ci ci-flow ci-signoff early check-floorplan check-floorplan-fault placed-image routed-image clean-flow
 
 all: gds views
@@ -99,6 +99,15 @@ SIGNOFF_PARASITICS ?= build/signoff/sorong_pcl-base/parasitics
 eco-size: flow/eco_size.tcl $(BUILD)/9_final.odb
 	SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(OPENROAD) -log $(BUILD)/logs/eco_size.log flow/eco_size.tcl > /dev/null
 	cat $(BUILD)/reports/eco_size.txt
+
+# Clock insertion and skew per clock and mode, on the same parasitics
+clock-report: flow/clock_report.tcl $(BUILD)/9_final.odb
+	for mode in func shift; do \
+		MODE=$$mode SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(OPENROAD) -log $(BUILD)/logs/clocks_$$mode.log \
+			flow/clock_report.tcl > /dev/null || exit 1; \
+		if grep -q unread $(BUILD)/reports/clocks_$$mode.txt; then echo "clock-report: an SRAM clock latency was not read"; exit 1; fi; \
+	done
+	grep -h "skew\|mean register\|^sram" $(BUILD)/reports/clocks_func.txt $(BUILD)/reports/clocks_shift.txt
 
 # The project's own checks, then the whole sign-off on the final layout in
 # both modes at every corner

@@ -95,6 +95,36 @@ table request, side band delay stages, rewrite stage 10), where the tree
 builder's root ignored the leaf cluster size; the rest are two repair buffers
 and ``u_rewrite.out_valid``.
 
+Clocks
+------
+
+``make clock-report`` reads the routed base with sign-off's parasitics in each
+mode (flow/clock_report.tcl). Register latency, spread and mean, and the SRAM
+clock pins (early latency, from the capture clock of a path into the port's
+address), in func:
+
+=============================  ====================  ====================
+figure                         slow                  fast
+=============================  ====================  ====================
+core_clk register latency      1.83 to 2.85 ns       0.79 to 1.21 ns
+core_clk mean register         2.39 ns               1.02 ns
+core_clk setup skew (report)   1.63 ns               0.84 ns
+qm_clk register latency        0.88 to 1.13 ns       0.34 to 0.45 ns
+qm_clk mean register           1.07 ns               0.42 ns
+table SRAM clocks, lane 0      1.94 to 2.54 ns       0.84 to 1.07 ns
+table SRAM clocks, lane 1      2.12 to 2.47 ns       0.92 to 1.05 ns
+bitmap read clocks (core_clk)  2.01 and 2.23 ns      0.87 and 0.97 ns
+bitmap write clocks (qm_clk)   0.88 ns               0.34 ns
+=============================  ====================  ====================
+
+The early latencies at the SRAM pins are not directly comparable with the mean
+register arrival, which is taken midway between early and late. Read that way,
+banks 0 and 1 are clocked about 0.1 to 0.4 ns after the mean register at the
+slow corner, which costs their read paths (the worst, bank 0 into
+``entry0_q``, has 21 ps of setup slack). Banks 2 and 3 are clocked about 0.3
+to 0.45 ns earlier than banks 0 and 1. Shift mode gives the same register
+figures; the SRAMs have no timed path there, since ``scan_en`` holds them off.
+
 Own checks
 ----------
 

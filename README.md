@@ -86,6 +86,7 @@ floorplan check with its fault run. It takes about 8 minutes.
 | `make gds` | build/flow/9_final.gds from the kit's cell and SRAM layouts |
 | `make views` | build/flow/views: GDS, LEF, Liberty at slow, typical and fast (one session a corner), netlist, SPEF, SDC |
 | `make own-checks` | scan shift, SRAM pin reset and reset simulation, each with its fault run |
+| `make clock-report`, `make eco-size` | clock latency and skew per clock, mode and corner, and the ECO's size, on the last sign-off run's parasitics |
 | `make signoff` | everything above, then the whole `signoff run` in both modes |
 | `make routed-image` | runs/routed.png |
 
