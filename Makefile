@@ -20,7 +20,7 @@ export CLOCK_PERIOD_PS := 8695
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/common.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn global place cts groute droute final gds views signoff own-checks eco-size clock-report \
+.PHONY: all synth floorplan scan pdn global place cts groute droute final gds views signoff own-checks eco-size clock-report eco signoff-eco \
 	ci ci-flow ci-signoff early check-floorplan check-floorplan-fault placed-image routed-image clean-flow
 
 all: gds views
@@ -75,17 +75,21 @@ SRAM_GDS := $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/gds/$(m
 SRAM_LEF := $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(m).lef $(SRAM_DIR)/lef/$(m).lef)))
 # The SRAM views name bit-cell kit cells that the kit leaves empty
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-$(BUILD)/9_final.gds: $(BUILD)/9_final.odb
+define stream
 	mkdir -p $(BUILD)/kit
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD)/kit/klayout.lyt \
 		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
-		--reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map > $(BUILD)/logs/9_gds.log
-	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/9_final.def \
+		--reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map > $(2).log
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(1) \
 		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" \
-		-rd seal_file="" -rd out_file=$(BUILD)/9_final_part.gds -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/logs/9_gds.log 2>&1
-	mv $(BUILD)/9_final_part.gds $@
+		-rd seal_file="" -rd out_file=$(basename $@)_part.gds -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py >> $(2).log 2>&1
+	mv $(basename $@)_part.gds $@
+endef
+
+$(BUILD)/9_final.gds: $(BUILD)/9_final.odb
+	$(call stream,$(BUILD)/9_final.def,$(BUILD)/logs/9_gds)
 
 # Timing views, one session a corner
 $(BUILD)/views/sorong_pcl_%.lib: flow/views.tcl $(FLOW_COMMON) $(BUILD)/9_final.odb $(BUILD)/9_final.gds
@@ -108,6 +112,23 @@ clock-report: flow/clock_report.tcl $(BUILD)/9_final.odb
 		if grep -q unread $(BUILD)/reports/clocks_$$mode.txt; then echo "clock-report: an SRAM clock latency was not read"; exit 1; fi; \
 	done
 	grep -h "skew\|mean register\|^sram" $(BUILD)/reports/clocks_func.txt $(BUILD)/reports/clocks_shift.txt
+
+# ECO on the routed base, from the parasitics of the base's last sign-off run
+ECO_BUILD := build/eco
+eco: $(ECO_BUILD)/9_eco.gds
+
+$(ECO_BUILD)/9_eco.odb: flow/eco.tcl $(FLOW_COMMON) constraints/eco_func.sdc $(BUILD)/9_final.odb
+	@test -f $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef || \
+		{ echo "eco: no sign-off parasitics in $(SIGNOFF_PARASITICS); run make signoff first"; exit 1; }
+	mkdir -p $(ECO_BUILD)/logs
+	FLOW_SDC=constraints/eco_func.sdc ECO_BUILD=$(ECO_BUILD) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) \
+		$(OPENROAD) -log $(ECO_BUILD)/logs/eco.log flow/eco.tcl > /dev/null
+
+$(ECO_BUILD)/9_eco.gds: $(ECO_BUILD)/9_eco.odb
+	$(call stream,$(ECO_BUILD)/9_eco.def,$(ECO_BUILD)/logs/gds)
+
+signoff-eco: eco
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco
 
 # The project's own checks, then the whole sign-off on the final layout in
 # both modes at every corner

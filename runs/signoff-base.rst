@@ -89,11 +89,12 @@ read -0.051 ns, the same two scan pins as in func.
 
 Electrical misses: 25 pins over the 1.5 ns slew limit (worst 1.876 ns), 26
 table SRAM ``A_DOUT`` pins over the 64 fF that their Liberty tables reach
-(worst 88.8 fF), and 15 pins with fanout 16 against the limit of 8. Twelve
-of those are the first buffers of gated clock branches (host response stages,
-table request, side band delay stages, rewrite stage 10), where the tree
-builder's root ignored the leaf cluster size; the rest are two repair buffers
-and ``u_rewrite.out_valid``.
+(worst 88.8 fF), 15 pins with fanout 16 against the limit of 8, and 235 ports
+that meet logic with no buffer between, because the base flow never buffers
+its ports. Twelve of the fanout misses are the first buffers of gated clock
+branches (host response stages, table request, side band delay stages,
+rewrite stage 10), where the tree builder's root ignored the leaf cluster
+size; the rest are two repair buffers and ``u_rewrite.out_valid``.
 
 Clocks
 ------

@@ -11,7 +11,7 @@ hierarchy of hardened blocks, so flat timing is the block's own timing.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed, filled layout of run signoff-base (runs/signoff-base.rst).
+The picture is the routed, filled base layout of run signoff-base (runs/signoff-base.rst).
 The table banks stand in two columns on the flanks with their channels, the
 bitmaps at the south of the centre, and the logic under the north edge, which
 carries the word streams and descriptors. The east edge has `qm_clk` and the
@@ -19,17 +19,19 @@ congestion bus, the south edge scan.
 
 ## Targets and results
 
-Figures come from commit 190373f (RTL), the flow of commit bb9b0cc, and the
-runs named. runs/signoff.csv holds the recorded sign-off figures.
+Figures come from commit 190373f (RTL), the flow of commit bb9b0cc, the ECO
+script committed with runs/eco.rst, and the runs named. runs/signoff.csv holds
+the recorded sign-off figures of the base and the ECO.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 14.7 Gb/s | 14.721 Gb/s | bench `test=workload` |
 | lookups per cycle | 2 | 2 | bench `test=workload` |
 | latency | 13 cycles, fixed | 13 in every run | all 12 bench runs |
-| core_clk setup, slow, func | 0 ns WNS | -0.329 ns, 32 endpoints | signoff-base |
-| hold, every mode and corner | 0 ns WNS | -0.050 ns in func (2 scan data pins) | signoff-base, signoff-timing |
-| transition, capacitance, fanout | 1.5 ns, Liberty, 8 | 25 slew, 26 SRAM output, 15 fanout misses | signoff-base |
+| core_clk setup, slow, func | 0 ns WNS | base -0.329 ns (32 endpoints), ECO -0.172 ns (13) | signoff-base, eco |
+| hold, every mode and corner | 0 ns WNS | base -0.050 ns (2 scan data pins), ECO +0.015 ns | signoff-base, signoff-timing, eco |
+| transition, capacitance, fanout | 1.5 ns (ECO 1.0), Liberty, 8 | base 25, 26, 15 misses; ECO 95, 6, 0 | signoff-base, eco |
+| a buffer at each port | every switching port | 235 ports without (ECO 221) | signoff-base, eco |
 | size | about 30,000 cells | 24,763 logic cells, 27,068 in all | signoff-base, runs/size.rst |
 | utilization | 50% | 51.3% routed | signoff-base |
 | scan | 8 balanced chains | 8 chains of 819 flops, 2 lockup latches, shift simulated | runs/signoff-base.rst |
@@ -41,9 +43,12 @@ runs named. runs/signoff.csv holds the recorded sign-off figures.
 ## Status
 
 The design is not signed off. The whole sign-off ran on the routed base in
-both modes at the slow, typical and fast corners (runs/signoff-base.rst). Every
-check passes except `slack` and `electrical`, which stand in signoff/pending
-with their figures and are left for the ECO.
+both modes at the slow, typical and fast corners (runs/signoff-base.rst), and
+again on the first ECO of that base (runs/eco.rst, variant `eco`, verdict
+SIGNOFF OPEN). In both, every check passes except `slack` and `electrical`,
+which stand in signoff/pending with their figures. The ECO met hold and the
+fanout limit and halved the setup miss; the SRAM read paths, the SRAM input
+transitions and the missing port buffers are the next work.
 
 Closed: the specification and interface, the review table, the full RTL, the
 bench and reference model, mutants and coverage in CI, the constraints for
@@ -88,6 +93,7 @@ floorplan check with its fault run. It takes about 8 minutes.
 | `make own-checks` | scan shift, SRAM pin reset and reset simulation, each with its fault run |
 | `make clock-report`, `make eco-size` | clock latency and skew per clock, mode and corner, and the ECO's size, on the last sign-off run's parasitics |
 | `make signoff` | everything above, then the whole `signoff run` in both modes |
+| `make eco`, `make signoff-eco` | the scripted ECO on the routed base (build/eco), from the last base sign-off's parasitics, and its sign-off |
 | `make routed-image` | runs/routed.png |
 
 A full build to GDS takes about 45 minutes on 8 threads and the whole sign-off
