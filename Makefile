@@ -20,7 +20,8 @@ export CLOCK_PERIOD_PS := 8695
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/common.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn global place cts groute droute final gds views signoff own-checks eco-size clock-report eco signoff-eco \
+.PHONY: all synth floorplan scan pdn global place cts groute droute post final gds views signoff own-checks eco-size clock-report eco signoff-eco \
+	signoff-base eco-views eco-own-checks utilization utilization-fault \
 	ci ci-flow ci-signoff early check-floorplan check-floorplan-fault placed-image routed-image clean-flow
 
 all: gds views
@@ -34,9 +35,12 @@ place: $(BUILD)/6_placed.odb
 cts: $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
 droute: $(BUILD)/9_droute.odb
+post: $(BUILD)/9_post.odb
 final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
-views: $(BUILD)/views/sorong_pcl_slow.lib $(BUILD)/views/sorong_pcl_typ.lib $(BUILD)/views/sorong_pcl_fast.lib
+CORNER_NAMES := slow typ fast
+MODE_NAMES := func shift
+views: $(foreach c,$(CORNER_NAMES),$(BUILD)/views/sorong_pcl_$(c).lib) $(foreach m,$(MODE_NAMES),$(BUILD)/views/sorong_pcl_$(m).sdc)
 
 $(BUILD)/1_synth.v: flow/synth.tcl design.json $(RTL_FILES)
 	@mkdir -p $(BUILD)/logs
@@ -57,7 +61,7 @@ $(BUILD)/5_global.odb: flow/global_place.tcl flow/scan_chains.tcl $(FLOW_COMMON)
 $(BUILD)/6_placed.odb: flow/detail_place.tcl $(FLOW_COMMON) $(BUILD)/5_global.odb
 	$(OPENROAD) -log $(BUILD)/logs/6_placed.log flow/detail_place.tcl > /dev/null
 
-$(BUILD)/7_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(BUILD)/6_placed.odb
+$(BUILD)/7_cts.odb: flow/cts.tcl flow/clock_finish.tcl $(FLOW_COMMON) $(BUILD)/6_placed.odb
 	$(OPENROAD) -log $(BUILD)/logs/7_cts.log flow/cts.tcl > /dev/null
 
 $(BUILD)/8_groute.odb: flow/global_route.tcl $(FLOW_COMMON) $(BUILD)/7_cts.odb
@@ -66,7 +70,13 @@ $(BUILD)/8_groute.odb: flow/global_route.tcl $(FLOW_COMMON) $(BUILD)/7_cts.odb
 $(BUILD)/9_droute.odb: flow/detail_route.tcl $(FLOW_COMMON) $(BUILD)/8_groute.odb
 	$(OPENROAD) -log $(BUILD)/logs/9_droute.log flow/detail_route.tcl > /dev/null
 
-$(BUILD)/9_final.odb: flow/final.tcl $(FLOW_COMMON) $(BUILD)/9_droute.odb
+$(BUILD)/9_droute_slow.spef: flow/extract.tcl $(FLOW_COMMON) $(BUILD)/9_droute.odb
+	STAGE=9_droute $(OPENROAD) -log $(BUILD)/logs/9_droute_extract.log flow/extract.tcl > /dev/null
+
+$(BUILD)/9_post.odb: flow/post_route.tcl flow/incremental.tcl $(FLOW_COMMON) $(BUILD)/9_droute_slow.spef
+	$(OPENROAD) -log $(BUILD)/logs/9_post.log flow/post_route.tcl > /dev/null
+
+$(BUILD)/9_final.odb: flow/final.tcl $(FLOW_COMMON) $(BUILD)/9_post.odb
 	$(OPENROAD) -log $(BUILD)/logs/9_final.log flow/final.tcl > /dev/null
 
 # GDS: the kit's cell and SRAM layouts merged under the routed DEF, with the
@@ -76,14 +86,14 @@ SRAM_LEF := $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(m
 # The SRAM views name bit-cell kit cells that the kit leaves empty
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 define stream
-	mkdir -p $(BUILD)/kit
+	mkdir -p $(dir $(1))kit
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-		--template $(PLATFORM_DIR)/sg13g2.lyt --output $(BUILD)/kit/klayout.lyt \
+		--template $(PLATFORM_DIR)/sg13g2.lyt --output $(dir $(1))kit/klayout.lyt \
 		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
-		--reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map > $(2).log
+		--reference-dir $(dir $(1)) --map-files $(PLATFORM_DIR)/sg13g2.map > $(2).log
 	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(1) \
 		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" \
-		-rd seal_file="" -rd out_file=$(basename $@)_part.gds -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map="" \
+		-rd seal_file="" -rd out_file=$(basename $@)_part.gds -rd tech_file=$(dir $(1))kit/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py >> $(2).log 2>&1
 	mv $(basename $@)_part.gds $@
 endef
@@ -91,53 +101,99 @@ endef
 $(BUILD)/9_final.gds: $(BUILD)/9_final.odb
 	$(call stream,$(BUILD)/9_final.def,$(BUILD)/logs/9_gds)
 
-# Timing views, one session a corner
+# Timing views, one session a corner, and the written constraints of each mode
 $(BUILD)/views/sorong_pcl_%.lib: flow/views.tcl $(FLOW_COMMON) $(BUILD)/9_final.odb $(BUILD)/9_final.gds
 	FLOW_CORNERS=$* $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null
 
-# The final netlist is written by the final stage
-$(BUILD)/9_final.v $(BUILD)/9_final.def $(BUILD)/9_final.spef: $(BUILD)/9_final.odb
+$(BUILD)/views/sorong_pcl_%.sdc: flow/view_sdc.tcl constraints/%.sdc $(BUILD)/9_final.odb
+	MODE=$* VIEW_SDC=constraints/$*.sdc FLOW_CORNERS=slow $(OPENROAD) -log $(BUILD)/logs/views_$*_sdc.log flow/view_sdc.tcl > /dev/null
 
-# ECO size on the parasitics of the last whole sign-off run
-SIGNOFF_PARASITICS ?= build/signoff/sorong_pcl-base/parasitics
+# The final netlist and SPEFs are written by the final stage
+$(BUILD)/9_final.v $(BUILD)/9_final.def $(BUILD)/9_final_slow.spef $(BUILD)/9_final_fast.spef: $(BUILD)/9_final.odb
+
+# Utilization of the routed block, cells and SRAMs over the core
+UTILIZATION_RANGE ?= 49 51
+utilization: scripts/utilization.tcl $(BUILD)/9_final.odb
+	UTILIZATION_RANGE="$(UTILIZATION_RANGE)" $(OPENROAD) -log $(BUILD)/logs/utilization.log scripts/utilization.tcl > /dev/null
+	grep '^utilization' $(BUILD)/reports/utilization.txt
+
+# The check must fail against a range that the block does not meet
+utilization-fault: scripts/utilization.tcl $(BUILD)/9_final.odb
+	! UTILIZATION_RANGE="30 40" $(OPENROAD) -log $(BUILD)/logs/utilization_fault.log scripts/utilization.tcl > /dev/null
+	grep -q '^utilization: FAIL' $(BUILD)/reports/utilization.txt
+	@echo "utilization-fault: the check failed on the 30 to 40% range, as it must"
+
+# ECO size on the final parasitics
 eco-size: flow/eco_size.tcl $(BUILD)/9_final.odb
-	SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(OPENROAD) -log $(BUILD)/logs/eco_size.log flow/eco_size.tcl > /dev/null
+	$(OPENROAD) -log $(BUILD)/logs/eco_size.log flow/eco_size.tcl > /dev/null
 	cat $(BUILD)/reports/eco_size.txt
 
-# Clock insertion and skew per clock and mode, on the same parasitics
-clock-report: flow/clock_report.tcl $(BUILD)/9_final.odb
-	for mode in func shift; do \
-		MODE=$$mode SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(OPENROAD) -log $(BUILD)/logs/clocks_$$mode.log \
-			flow/clock_report.tcl > /dev/null || exit 1; \
-		if grep -q unread $(BUILD)/reports/clocks_$$mode.txt; then echo "clock-report: an SRAM clock latency was not read"; exit 1; fi; \
-	done
-	grep -h "skew\|mean register\|^sram" $(BUILD)/reports/clocks_func.txt $(BUILD)/reports/clocks_shift.txt
+# Clock arrival and register skew per clock, mode and corner, on the final parasitics
+CLOCK_BUILD ?= $(BUILD)
+CLOCK_SDC_PREFIX ?=
+clock-report: flow/clock_report.tcl
+	@test -f $(CLOCK_BUILD)/9_final.odb || { echo "clock-report: FAIL, no database $(CLOCK_BUILD)/9_final.odb"; exit 1; }
+	status=0; for mode in func shift; do for corner in slow fast; do \
+		BUILD=$(CLOCK_BUILD) MODE=$$mode FLOW_CORNERS=$$corner CLOCK_SDC=constraints/$(CLOCK_SDC_PREFIX)$$mode.sdc \
+			$(OPENROAD) -log $(CLOCK_BUILD)/logs/clocks_$${mode}_$$corner.log flow/clock_report.tcl > /dev/null || status=1; \
+		grep -h "^register\|^clock-report" $(CLOCK_BUILD)/reports/clocks_$${mode}_$$corner.txt || status=1; \
+	done; done; exit $$status
 
-# ECO on the routed base, from the parasitics of the base's last sign-off run
+# ECO on the routed base: the production stepping's margins, on the base's
+# own extracted parasitics. Its database, netlist, DEF and SPEFs take the
+# base's names in their own folder.
 ECO_BUILD := build/eco
-eco: $(ECO_BUILD)/9_eco.gds
+eco: $(ECO_BUILD)/9_final.gds
 
-$(ECO_BUILD)/9_eco.odb: flow/eco.tcl $(FLOW_COMMON) constraints/eco_func.sdc $(BUILD)/9_final.odb
-	@test -f $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef || \
-		{ echo "eco: no sign-off parasitics in $(SIGNOFF_PARASITICS); run make signoff first"; exit 1; }
+$(ECO_BUILD)/9_final.odb: flow/eco.tcl flow/incremental.tcl $(FLOW_COMMON) constraints/eco_func.sdc $(BUILD)/9_final.odb
 	mkdir -p $(ECO_BUILD)/logs
-	FLOW_SDC=constraints/eco_func.sdc ECO_BUILD=$(ECO_BUILD) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) \
+	FLOW_SDC=constraints/eco_func.sdc ECO_BUILD=$(ECO_BUILD) \
 		$(OPENROAD) -log $(ECO_BUILD)/logs/eco.log flow/eco.tcl > /dev/null
 
-$(ECO_BUILD)/9_eco.gds: $(ECO_BUILD)/9_eco.odb
-	$(call stream,$(ECO_BUILD)/9_eco.def,$(ECO_BUILD)/logs/gds)
+$(ECO_BUILD)/9_final.gds: $(ECO_BUILD)/9_final.odb
+	$(call stream,$(ECO_BUILD)/9_final.def,$(ECO_BUILD)/logs/gds)
 
-signoff-eco: eco
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco
+$(ECO_BUILD)/views/sorong_pcl_%.lib: flow/views.tcl $(FLOW_COMMON) $(ECO_BUILD)/9_final.odb $(ECO_BUILD)/9_final.gds
+	BUILD=$(ECO_BUILD) FLOW_SDC=constraints/eco_func.sdc FLOW_CORNERS=$* \
+		$(OPENROAD) -log $(ECO_BUILD)/logs/views_$*.log flow/views.tcl > /dev/null
 
-# The project's own checks, then the whole sign-off on the final layout in
-# both modes at every corner
+$(ECO_BUILD)/views/sorong_pcl_%.sdc: flow/view_sdc.tcl constraints/eco_%.sdc $(ECO_BUILD)/9_final.odb
+	BUILD=$(ECO_BUILD) MODE=$* VIEW_SDC=constraints/eco_$*.sdc FLOW_CORNERS=slow \
+		$(OPENROAD) -log $(ECO_BUILD)/logs/views_$*_sdc.log flow/view_sdc.tcl > /dev/null
+
+eco-views: $(foreach c,$(CORNER_NAMES),$(ECO_BUILD)/views/sorong_pcl_$(c).lib) \
+	$(foreach m,$(MODE_NAMES),$(ECO_BUILD)/views/sorong_pcl_$(m).sdc)
+
+# The ECO's own checks: its frozen SRAMs and grid, and the scan shift on its netlist
+eco-own-checks: eco
+	status=0; $(MAKE) eco-frozen eco-frozen-fault || status=1; \
+	$(MAKE) scan-shift NETLIST=$(ECO_BUILD)/9_final.v CHECKS=build/checks/eco-scan || status=1; \
+	$(MAKE) clock-report CLOCK_BUILD=$(ECO_BUILD) CLOCK_SDC_PREFIX=eco_ || status=1; exit $$status
+
+signoff-eco: eco eco-views
+	status=0; $(MAKE) eco-own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS) || status=1; exit $$status
+
+# The project's own checks, then the whole sign-off of each revision in both
+# modes at every corner. The base is judged before the ECO starts from it.
 include scripts/checks.mk
+include scripts/eco_checks.mk
+include scripts/integration.mk
 
-own-checks: scan-shift scan-shift-fault sram-pin-reset sram-pin-reset-fault reset-sim reset-sim-fault
+own-checks: scan-shift scan-shift-fault sram-pin-reset sram-pin-reset-fault reset-sim reset-sim-fault \
+	utilization utilization-fault clock-report
 
-signoff: gds views own-checks
-	signoff run $(SIGNOFF_CONFIG)
+signoff-base: gds views
+	status=0; $(MAKE) -k own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=base $(SIGNOFF_FLAGS) || status=1; exit $$status
+
+# The whole runs write their figures to runs/signoff.csv
+SIGNOFF_FLAGS ?= --record -j 8
+
+# Both revisions are judged even when one fails, and the run fails when
+# either does. The base's sign-off and the ECO go side by side.
+signoff:
+	$(MAKE) -k -j 2 signoff-base signoff-eco
 
 # CI: the flow through global placement and its checks
 ci: ci-signoff ci-flow early check-floorplan check-floorplan-fault

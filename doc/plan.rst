@@ -395,8 +395,11 @@ synthesis gave the size. The first synthesis (flow/synth.tcl, slow corner,
 before scan) gave 24,003 logic cells (26,360 with buffers and ties) at 12 and
 24,221 (26,580) at 14. ``HEADER_BYTES`` moves the count by under 1%, so we set
 it to 14, the value nearest the planned 30,000 cells. The design still comes
-about 20% under the planned size, and the planned size is corrected to about
-24,000 logic cells rather than padded.
+about 10% under the planned size, and the planned size is corrected to about
+27,000 cells at ``HEADER_BYTES`` = 14 (24,200 logic cells with the buffers and
+ties of synthesis) rather than padded. The specification's ``cells`` limit of
+60,000 is a ceiling on the synthesized count, twice the estimate, because
+synthesis settings alone move the count by half.
 
 Floorplan
 ~~~~~~~~~
@@ -416,7 +419,7 @@ Metal3 and Metal5 at the routing adjustments of the flow, where the first
 soft placement blockage over each channel keeps global placement from filling
 it with logic, while repair may still place buffers there.
 
-About 400 north pins on the 2.66 mm edge give a pitch near 6.5 um. The word
+About 400 north pins on the 2.69 mm edge give a pitch near 6.6 um. The word
 controls, ``core_rst_n`` and ``core_clk`` sit between byte lanes 8 and 9, and
 the pitch on either side is set so that ``core_clk`` is at the centre.
 
@@ -445,8 +448,18 @@ utilization of the routed base         51.3%
 The growth is mostly scan (6,536 scan flops replace plain ones), the clock
 trees (about 1,900 size-16 buffers, because the kit's fanout limit of 8 holds
 on clock nets), 662 hold delay cells, 1,529 antenna diodes (1,384 of them
-beside SRAM pins) and 1,206 shared tie cells. The routed base is 1.3 points
-over 50% and routes with no overflow, so the outline stays as it is.
+beside SRAM pins) and 1,206 shared tie cells.
+
+At freeze the specification's limits took the outline: a die area of 4.44 to
+4.62 mm2 (49% to 51% utilization at the frozen cell area) and a width to
+height ratio of 1.57 to 1.63. flow/floorplan.tcl derives the die from these
+figures rather than from coordinates. The core holds 768,799 um2 of cells and
+the SRAMs' area, read from the database, at 50%, which is 4,399,499 um2. The
+die is solved for a ratio of 1.6 with the 15 um margins, then rounded up to
+whole rows and sites, which gives a core of 2,657.28 x 1,655.64 um and a die
+of 2,688.00 x 1,685.88 um (4.532 mm2, ratio 1.594). The SRAM positions count
+from the core's corners and the channel widths, so they follow the new core,
+and the north pin pitch follows the die width.
 
 After freeze an RTL change needs a reason from a report, a review or a failing
 test, written in its commit.

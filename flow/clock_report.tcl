@@ -1,63 +1,54 @@
-# Clock insertion and skew of the final block in one mode, on sign-off's
-# parasitics: each clock's register latency and skew at slow and fast, and
-# each SRAM clock pin against the mean register arrival of its clock
+# Clock arrival at the registers and SRAMs of the final block, one mode and
+# one corner a session, on the final stage's parasitics
 source flow/common.tcl
 set mode $::env(MODE)
+set corner [lindex $corners 0]
 set ::flow_scan_free 0
 read_db $build/9_final.odb
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-source $platform/setRC.tcl
-set parasitics $::env(SIGNOFF_PARASITICS)
-read_spef -corner slow $parasitics/slow_1p08V_125C.spef
-read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner $corner $build/9_final_$corner.spef
 
-# OpenSTA writes its reports straight into the file
-set report $reports/clocks_$mode.txt
-set scratch $reports/clocks_$mode.scratch
-file delete $report
-proc note {text} {
-    set handle [open $::report a]
-    puts $handle $text
-    close $handle
-}
+# The specification's bound on core_clk register skew at slow
+set skew_limit 0.30
 
-foreach corner {slow fast} {
-    note "== $mode $corner"
-    sta::redirect_file_append_begin $report
-    report_clock_latency -scenes $corner -digits 3
-    report_clock_skew -setup -scenes $corner -digits 3
-    sta::redirect_file_end
-    foreach clock {core_clk qm_clk} {
-        note "mean register arrival $clock [format %.3f [mean_clock_arrival $clock $corner]] ns"
-    }
-
-    # SRAM clock pins
-    foreach sram [sram_instances] {
-        foreach term [$sram getITerms] {
-            set name [[$term getMTerm] getName]
-            if {![regexp {^[AB]_CLK$} $name]} {
-                continue
-            }
-            set pin [$sram getName]/$name
-
-            # The capture clock of a path into the port's address
-            set port [string index $name 0]
-            sta::redirect_file_begin $scratch
-            report_checks -to [get_pins [$sram getName]/${port}_ADDR[0]] -path_delay max -scenes $corner -format full -digits 3
-            sta::redirect_file_end
-            set handle [open $scratch]
-            set text [read $handle]
-            close $handle
-            set found [regexp -all -inline {([0-9.]+)\s+[0-9.]+\s+clock network delay} $text]
-            if {[llength $found] == 4} {
-                note "sram $corner $pin latency [lindex $found end] ns (early)"
-            } elseif {[string match "*No paths found*" $text]} {
-                note "sram $corner $pin no timed path in this mode"
-            } else {
-                note "sram $corner $pin latency unread"
-            }
+set report [open $reports/clocks_${mode}_$corner.txt w]
+set failed 0
+foreach clock {core_clk qm_clk} {
+    set arrivals {}
+    set srams {}
+    foreach pin [get_pins -hierarchical */*CLK] {
+        if {[get_name [lindex [get_property $pin clocks] 0]] ne $clock} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set cell [get_name [get_lib_cells -of [$pin instance]]]
+        if {[string match RM_IHPSG13_* $cell]} {
+            lappend srams [list [get_full_name $pin] $arrival]
+        } elseif {[string match sg13g2_*df* $cell]} {
+            lappend arrivals $arrival
         }
     }
+    set arrivals [lsort -real $arrivals]
+    set count [llength $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+    set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+    puts $report [format "register %s %s %s: %d flops, arrival %.3f to %.3f ns, mean %.3f, skew %.3f ns" \
+        $clock $mode $corner $count [lindex $arrivals 0] [lindex $arrivals end] $mean $spread]
+    foreach sram $srams {
+        lassign $sram name arrival
+        puts $report [format "sram %s %s %s: %.3f ns, %+.3f ns from the register mean" $mode $corner $name $arrival [expr {$arrival - $mean}]]
+    }
+    if {$clock eq "core_clk" && $corner eq "slow" && $spread > $skew_limit} {
+        puts $report [format "clock-report: FAIL, core_clk register skew %.3f ns at slow in %s, over %.2f ns" $spread $mode $skew_limit]
+        set failed 1
+    }
 }
-file delete $scratch
+close $report
+
+sta::redirect_file_append_begin $reports/clocks_${mode}_$corner.txt
+report_clock_skew -setup -digits 3
+report_clock_latency -digits 3
+sta::redirect_file_end
+exit $failed

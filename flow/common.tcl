@@ -84,6 +84,62 @@ proc read_constraints {} {
     }
 }
 
+# Wire RC as sign-off times it: the kit's extraction rules at nominal, with
+# capacitance 12% up at the slow corner and 12% down at the fast one. The
+# estimates take the platform's per-layer fit scaled the same way, and the
+# kit's via resistance (the platform's file has a tenth of it).
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+set layer_rc {
+    Metal1 8.54576E-03 1e-10
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 8.57431E-05
+}
+set via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+proc set_corner_rc {} {
+    foreach corner $::corners {
+        set scale [dict get $::rc_scale $corner]
+        foreach {layer resistance capacitance} $::layer_rc {
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+                -capacitance [expr {$capacitance * $scale}]
+        }
+        foreach {via ohms} $::via_ohms {
+            if {$via ne "Cont"} {
+                set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+            }
+        }
+        set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+        set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+    }
+}
+
+# Extracted parasitics of a routed stage, as sign-off makes them: one
+# extraction at nominal with the kit's via resistance, whose capacitance unit
+# is then scaled for each corner. Every corner's SPEF is written, and the
+# loaded ones are read.
+proc extract_corners {prefix} {
+    foreach {layer ohms} $::via_ohms {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $prefix.spef
+    set handle [open $prefix.spef]
+    set text [read $handle]
+    close $handle
+    dict for {corner scale} $::rc_scale {
+        set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        set handle [open ${prefix}_$corner.spef w]
+        puts -nonewline $handle $scaled
+        close $handle
+        if {$corner in $::corners} {
+            read_spef -corner $corner ${prefix}_$corner.spef
+        }
+    }
+}
+
 proc open_stage {name {tree 0}} {
     read_db $::build/$name.odb
     # Clock gates come from the RTL alone, and repair keeps to the cells
@@ -91,7 +147,7 @@ proc open_stage {name {tree 0}} {
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
     set ::clock_tree_built $tree
     read_constraints
-    source $::platform/setRC.tcl
+    set_corner_rc
 }
 
 proc save_stage {name} {

@@ -71,6 +71,32 @@ proc share_ties {master_name port} {
 share_ties sg13g2_tiehi L_HI
 share_ties sg13g2_tielo L_LO
 
+# Port buffers
+# Every switching port meets one buffer at its pin. Timing repair runs
+# without buffer removal from here on, so the buffers stay.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# SRAM output buffers
+# Each SRAM output drives one buffer beside its pin. The macro's weak output
+# then sees a few microns of wire, which keeps it inside the 64 fF that its
+# view reaches, and the long wire to the read logic gets a driver that
+# repair can size.
+set sram_buffers 0
+foreach sram [sram_instances] {
+    foreach term [$sram getITerms] {
+        set net [$term getNet]
+        if {![$term isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        lassign [$term getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name sram_out -net_name sram_out_net
+        incr sram_buffers
+    }
+}
+puts "sram output buffers: $sram_buffers"
+
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 

@@ -1,11 +1,11 @@
-# ECO size on sign-off's parasitics: hold endpoints within 20 ps at the fast
+# ECO size on the final parasitics: hold endpoints within 20 ps at the fast
 # corner and pins over the ECO's 1.0 ns transition limit at the slow one
 source flow/common.tcl
 set ::flow_scan_free 0
 open_stage 9_final 1
-set parasitics $::env(SIGNOFF_PARASITICS)
-read_spef -corner slow $parasitics/slow_1p08V_125C.spef
-read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/9_final_$corner.spef
+}
 
 with_output_to_variable hold_report {
     report_checks -path_delay min -corner fast -slack_max 0.02 -group_path_count 100000 -endpoint_path_count 1 -format end

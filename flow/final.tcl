@@ -1,7 +1,7 @@
 # Final database, DEF and netlist, then extracted timing at both corners
 source flow/common.tcl
 set ::flow_scan_free 0
-open_stage 9_droute 1
+open_stage 9_post 1
 
 global_connect
 save_stage 9_final
@@ -10,9 +10,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 
 # The database and DEF are written first, because extraction drops the
 # router's patches
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_final.spef
+extract_corners $build/9_final
 stage_reports final
 report_clock_skew -digits 3 > $reports/final_skew.txt
 report_design_area
-

@@ -6,10 +6,34 @@ link_design $top
 read_constraints
 
 # Outline
-set die_width 2660.16
-set die_height 1659.42
+# The core holds the routed cell area of the RTL-freeze pass and the SRAMs at
+# 50% utilization, in a die 1.6 wide to 1 deep with the margins, rounded up
+# to whole sites and rows.
+set frozen_cell_area 768799.0
+set utilization 0.50
+set aspect 1.6
 set core_margin_x 15.36
 set core_margin_y 15.12
+set row_height 3.78
+set site_width 0.48
+set sram_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $macro_masters} {
+        set sram_area [expr {$sram_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set core_area [expr {($frozen_cell_area + $sram_area) / $utilization}]
+set b [expr {-2 * $core_margin_x - 2 * $aspect * $core_margin_y}]
+set c [expr {4 * $core_margin_x * $core_margin_y - $core_area}]
+set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+set core_height [expr {$row_height * ceil(($die_height - 2 * $core_margin_y) / $row_height)}]
+set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "outline: SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.4g um2, aspect %.3f)" \
+    $sram_area $core_width $core_height $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
@@ -34,8 +58,6 @@ set core [[ord::get_db_block] getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
-set row_height 3.78
-set site_width 0.48
 set halo 10.0
 set bank_channel 200.0
 set bitmap_channel 80.0

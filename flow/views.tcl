@@ -7,15 +7,15 @@ file mkdir $views
 set ::flow_scan_free 0
 set ::flow_views 1
 open_stage 9_final 1
-read_spef $build/9_final.spef
+read_spef -corner $corner $build/9_final_$corner.spef
 
 write_timing_model -scene $corner -library_name sorong_pcl_$corner $views/sorong_pcl_$corner.lib
+file copy -force $build/9_final_$corner.spef $views/sorong_pcl_$corner.spef
 
 # Corner-free views from the slow session
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/sorong_pcl.lef
-    write_sdc -no_timestamp $views/sorong_pcl.sdc
+    write_sdc -no_timestamp $views/sorong_pcl_func.sdc
     file copy -force $build/9_final.v $views/sorong_pcl.v
-    file copy -force $build/9_final.spef $views/sorong_pcl.spef
     file copy -force $build/9_final.gds $views/sorong_pcl.gds
 }

@@ -82,3 +82,18 @@ max = 13
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: routed cells 768,799 um2 and SRAMs 1,430,901 um2 at
+# 50% utilization give a 4.40 mm2 core and a die of about 4.53 mm2. The bounds
+# are 49% to 51% utilization at that cell area.
+[[goal]]
+figure = "die_area_um2"
+min = 4.44e6
+max = 4.62e6
+
+# rectangle, 1.6 wide to 1 deep
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.57
+max = 1.63

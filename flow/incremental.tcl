@@ -1,0 +1,206 @@
+# Repair on a routed database: snapshot, locked legalizing, rerouting of the
+# touched nets, fillers and antenna rounds
+
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Every net's pins with their places, and every cell's master
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        lassign [$inst getLocation] x y
+        lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+
+proc snapshot_routed {} {
+    set block [ord::get_db_block]
+    set ::before_nets [dict create]
+    set ::before_masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set ::before_masters [$inst getName] [[$inst getMaster] getName]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set ::before_nets [$net getName] [net_pins $net]
+        }
+    }
+}
+
+# Only new and resized cells move in legalizing
+proc legalize_changed {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::before_masters $name]
+            && [dict get $::before_masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Nets whose pins changed or moved lose their wires, and the router
+# redoes them from fresh guides
+proc reroute_touched {report} {
+    set touched 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $::before_nets $name] || [dict get $::before_nets $name] ne [net_pins $net]} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr touched
+        }
+    }
+    puts "incremental: $touched nets rerouted"
+    global_route -end_incremental -congestion_report_file $report
+}
+
+proc finish_route {prefix} {
+    filler_placement $::fillers
+    global_connect
+    set route_args [list -or_seed 1 -verbose 1 -output_drc $::reports/${prefix}_drc.rpt]
+    detailed_route {*}$route_args
+    set rounds 0
+    while {[check_antennas -report_file $::reports/${prefix}_antennas_$rounds.txt] && $rounds < 3} {
+        incr rounds
+        remove_fillers
+        repair_antennas -ratio_margin 30
+        filler_placement $::fillers
+        global_connect
+        detailed_route {*}$route_args
+    }
+
+    # A pin that the rounds leave over the ratio gets a diode right beside
+    # it. repair_antennas put its diodes at another pin of the same net
+    # (net4308 of the first closure run kept six of them 250 um away).
+    if {[check_antennas -report_file $::reports/${prefix}_antennas_left.txt]} {
+        remove_fillers
+        add_pin_diodes $::reports/${prefix}_antennas_left.txt $prefix
+        filler_placement $::fillers
+        global_connect
+        detailed_route {*}$route_args
+    }
+    check_antennas -report_file $::reports/${prefix}_antennas.txt
+    check_placement -verbose
+}
+
+# Diodes beside the violating pins of a check_antennas report. Only the
+# diodes move in legalizing, and only their nets are routed again.
+proc add_pin_diodes {report prefix} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set handle [open $report]
+    set pin ""
+    set pins {}
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            continue
+        }
+        if {$pin ne "" && [string match *VIOLATED* $line] && [lsearch -exact $pins $pin] < 0} {
+            lappend pins $pin
+        }
+    }
+    close $handle
+
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set nets {}
+    set added 0
+    foreach pin $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set term [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        lassign [$term getAvgXY] found x y
+        incr added
+        set cell [odb::dbInst_create $block $diode ${prefix}_pin_diode_$added]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect [$term getNet]
+        lappend nets [$term getNet]
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    puts "antenna pins given a diode: $added"
+}
+
+# One repair round on a routed database: transition, setup, hold, and
+# transition again, because hold buffers on long nets slow their edges, then
+# locked legalizing and rerouting of what changed. The transition margin is
+# 20%, because nets that are routed again can come out longer than the
+# resizer's estimate.
+proc repair_routed {prefix setup_margin hold_margin} {
+    snapshot_routed
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+    repair_design -slew_margin 20 -cap_margin 20
+    buffer_slow_edges
+    legalize_changed
+    reroute_touched $::reports/${prefix}_congestion.rpt
+    finish_route $prefix
+}
+
+# Slow edges that repair_design does not see. On a routed net it falls back
+# to wire-load models (EST-0027), so a net that the router took on a long
+# detour keeps its extracted edge: a size-1 XNOR in a bank channel drove
+# 124 fF of wire at 1.65 ns in the first closure run. Each such net gets a
+# size-8 buffer at its driver.
+proc buffer_slow_edges {} {
+    set path $::reports/slow_edges.txt
+    sta::redirect_file_begin $path
+    report_check_types -max_slew -violators
+    sta::redirect_file_end
+    set handle [open $path]
+    set report [read $handle]
+    close $handle
+    set nets {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net ne "" && [lsearch -exact $nets [get_full_name $net]] < 0} {
+            lappend nets [get_full_name $net]
+        }
+    }
+    set block [ord::get_db_block]
+    foreach name $nets {
+        set driver [[$block findNet $name] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name slow_edge -net_name slow_edge_net
+    }
+    puts "slow edges buffered: [llength $nets] nets"
+}
