@@ -181,26 +181,34 @@ proc buffer_slow_edges {} {
     set handle [open $path]
     set report [read $handle]
     close $handle
+    set names {}
     set nets {}
     foreach line [split $report "\n"] {
         if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
             continue
         }
-        set net [get_nets -quiet -of_objects [get_pins $name]]
-        if {$net ne "" && [lsearch -exact $nets [get_full_name $net]] < 0} {
-            lappend nets [get_full_name $net]
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net ne "" && [lsearch -exact $names [get_full_name $net]] < 0} {
+            lappend names [get_full_name $net]
+            lappend nets $net
         }
     }
-    set block [ord::get_db_block]
-    foreach name $nets {
-        set driver [[$block findNet $name] getFirstOutput]
-        if {$driver eq "NULL"} {
+    set buffered 0
+    foreach net $nets {
+        set driver ""
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} {
             continue
         }
-        lassign [$driver getAvgXY] found x y
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
+        lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
             -location [list [microns $x] [microns $y]] \
             -buffer_name slow_edge -net_name slow_edge_net
+        incr buffered
     }
-    puts "slow edges buffered: [llength $nets] nets"
+    puts "slow edges buffered: $buffered nets"
 }
