@@ -21,7 +21,7 @@ OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/common.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan scan pdn global place cts groute droute post final gds views signoff own-checks eco-size clock-report eco signoff-eco \
-	signoff-base eco-views eco-own-checks utilization utilization-fault \
+	signoff-base eco-views eco-own-checks eco-hold-report utilization utilization-fault \
 	ci ci-flow ci-signoff early check-floorplan check-floorplan-fault placed-image routed-image clean-flow
 
 all: gds views
@@ -145,7 +145,8 @@ clock-report: flow/clock_report.tcl
 ECO_BUILD := build/eco
 eco: $(ECO_BUILD)/9_final.gds
 
-$(ECO_BUILD)/9_final.odb: flow/eco.tcl flow/incremental.tcl $(FLOW_COMMON) constraints/eco_func.sdc $(BUILD)/9_final.odb
+$(ECO_BUILD)/9_final.odb: flow/eco.tcl flow/eco_round.tcl flow/extract.tcl flow/incremental.tcl $(FLOW_COMMON) \
+		constraints/eco_func.sdc $(BUILD)/9_final.odb
 	mkdir -p $(ECO_BUILD)/logs
 	FLOW_SDC=constraints/eco_func.sdc ECO_BUILD=$(ECO_BUILD) \
 		$(OPENROAD) -log $(ECO_BUILD)/logs/eco.log flow/eco.tcl > /dev/null
@@ -164,9 +165,17 @@ $(ECO_BUILD)/views/sorong_pcl_%.sdc: flow/view_sdc.tcl constraints/eco_%.sdc $(E
 eco-views: $(foreach c,$(CORNER_NAMES),$(ECO_BUILD)/views/sorong_pcl_$(c).lib) \
 	$(foreach m,$(MODE_NAMES),$(ECO_BUILD)/views/sorong_pcl_$(m).sdc)
 
+# Setup at the endpoints behind the ECO's hold buffers, before and after
+eco-hold-report: flow/eco_hold_report.tcl
+	ROLE=eco ECO_BUILD=$(ECO_BUILD) FLOW_SDC=constraints/eco_func.sdc FLOW_CORNERS=slow \
+		$(OPENROAD) -log $(ECO_BUILD)/logs/eco_hold_report_eco.log flow/eco_hold_report.tcl > /dev/null
+	ROLE=base ECO_BUILD=$(ECO_BUILD) FLOW_SDC=constraints/eco_func.sdc FLOW_CORNERS=slow \
+		$(OPENROAD) -log $(ECO_BUILD)/logs/eco_hold_report_base.log flow/eco_hold_report.tcl > /dev/null
+	tail -1 $(ECO_BUILD)/reports/eco_hold_setup.txt
+
 # The ECO's own checks: its frozen SRAMs and grid, and the scan shift on its netlist
 eco-own-checks: eco
-	status=0; $(MAKE) eco-frozen eco-frozen-fault || status=1; \
+	status=0; $(MAKE) eco-frozen eco-frozen-fault eco-hold-report || status=1; \
 	$(MAKE) scan-shift NETLIST=$(ECO_BUILD)/9_final.v CHECKS=build/checks/eco-scan || status=1; \
 	$(MAKE) clock-report CLOCK_BUILD=$(ECO_BUILD) CLOCK_SDC_PREFIX=eco_ || status=1; exit $$status
 

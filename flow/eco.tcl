@@ -1,36 +1,23 @@
-# Production stepping ECO on the routed base: the revised hold uncertainty
-# and transition limit, mended by added buffers and resized cells alone
-source flow/common.tcl
-source flow/incremental.tcl
+# Production stepping ECO on the routed base, in two repair rounds with an
+# extraction between them, each in a session of its own. Nets that a round
+# touches are routed again, and only the next extraction shows their edges.
 set eco $::env(ECO_BUILD)
-set reports $eco/reports
-file mkdir $reports
-
-read_db $build/9_final.odb
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
-set ::clock_tree_built 1
-read_constraints
-set_corner_rc
-foreach corner $corners {
-    read_spef -corner $corner $build/9_final_$corner.spef
+if {[info exists ::env(ECO_ROUND)]} {
+    source flow/eco_round.tcl
+} else {
+    file mkdir $eco/logs
+    set base $::env(BUILD)
+    foreach step {1 extract 2} {
+        if {$step eq "extract"} {
+            set ::env(BUILD) $eco
+            set ::env(STAGE) 9_eco1
+            set script flow/extract.tcl
+        } else {
+            set ::env(BUILD) $base
+            set ::env(ECO_ROUND) $step
+            set script flow/eco_round.tcl
+        }
+        exec openroad -no_init -exit -log $eco/logs/eco_$step.log $script > /dev/null
+        unset -nocomplain ::env(ECO_ROUND)
+    }
 }
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-stage_reports eco_before
-
-# The clock tree is frozen, so its buffers keep their masters. The clock
-# gates have one size, and a dont_touch on them would stop the buffering of
-# the scan enable net that reaches their SCE pins (RSZ-3006).
-set_dont_touch [get_cells {clkbuf* clkbal* clksplit* clkroot* delaybuf* clkload*}]
-
-# Setup keeps 20 ps, and hold gets 10 ps over the new 60 ps uncertainty.
-# Hold buffers on the long nets into the SRAM inputs slowed their edges past
-# the SRAMs' own limit in an earlier ECO, so the transition repair runs again
-# after them.
-repair_routed eco 0.02 0.01
-
-set build $eco
-save_stage 9_final
-write_def $eco/9_final.def
-write_verilog -remove_cells $fillers $eco/9_final.v
-extract_corners $eco/9_final
-stage_reports eco_after
