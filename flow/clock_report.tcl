@@ -19,7 +19,8 @@ foreach clock {core_clk qm_clk} {
     set arrivals {}
     set srams {}
     foreach pin [get_pins -hierarchical */*CLK] {
-        if {[get_name [lindex [get_property $pin clocks] 0]] ne $clock} {
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks] || [get_name [lindex $clocks 0]] ne $clock} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
