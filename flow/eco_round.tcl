@@ -16,10 +16,7 @@ if {$round == 1} {
     set parasitics $eco/9_eco1
 }
 
-# On a routed net the resizer falls back to wire-load models (EST-0027), so
-# it took size-1 buffers for wires of 180 fF in the first trial, and the SRAM
-# inputs behind them came out at 1.5 ns. Sizes 1 and 2 are left out here.
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 set ::clock_tree_built 1
 read_constraints
 set_corner_rc

@@ -155,6 +155,11 @@ proc add_pin_diodes {report prefix} {
 # 20%, because nets that are routed again can come out longer than the
 # resizer's estimate.
 proc repair_routed {prefix setup_margin hold_margin} {
+    # On a routed net the resizer falls back to wire-load models (EST-0027),
+    # so it put size-1 buffers on SRAM input wires of 180 fF, at 1.58 ns
+    # against the SRAMs' 0.595 ns (release-1.0 base, and the first ECO
+    # trials). Sizes 1 and 2 are left out of these repairs.
+    set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
     snapshot_routed
     remove_fillers
     global_route -start_incremental
