@@ -1,66 +1,141 @@
-First ECO on the routed base
-============================
+ECO for the production stepping
+===============================
 
-``make eco`` (flow/eco.tcl, 8 threads, 24 minutes) opened the routed base of
-run signoff-base with sign-off's parasitics of that run and the ECO's
-constraints (60 ps of hold uncertainty, 1.0 ns transition), repaired it, and
-routed the touched nets again. ``signoff run signoff/sorong_pcl.toml -D
-variant=eco -j 8 --record`` then judged build/eco/9_eco.odb and its GDS in both
-modes at three corners (33 minutes). The verdict is SIGNOFF OPEN: 28 checks
-pass, and ``slack`` and ``electrical`` stand in signoff/pending.
+The production stepping takes 60 ps of hold uncertainty at both corners and
+a 1.0 ns transition limit (constraints/eco_func.sdc and eco_shift.sdc).
+``make eco`` runs flow/eco.tcl on the routed base (build/flow/9_final.odb) and
+writes build/eco/9_final.*. It reads the base's own extracted SPEFs, which are
+sign-off's (runs/correlation.rst), so it needs no sign-off run first. The
+clock tree, SRAMs, pins and grid stay, and only cells are added, resized or
+moved. Runs: ``eco-trial-1`` to ``eco-trial-5`` on the base of run
+``base-closure-1``, and the ECO of run ``release-1.0`` (runs/release-1.0.rst).
 
-What the ECO did
-----------------
+Script
+------
 
-- Split the 15 clock buffers that drove 16 sinks, each with a clone of the
-  buffer that takes the half of the loads on its side.
-- ``repair_design`` found 424 slew, 4 fanout and 88 capacitance misses, and
-  resized 266 cells and added 217 buffers on 322 nets.
-- Setup repair (0.05 ns margin) took 44 endpoints to +0.014 ns on its own
-  estimate, with 65 cells resized; hold repair added 62 delay buffers.
-- Legalized with the unchanged cells locked, destroyed the wires of the 1,483
-  nets whose pins changed or moved, and routed them again: 0 router markers,
-  then three antenna rounds (32 nets with 38 diodes, then one net twice), 0
-  left.
+Two rounds, each in a session of its own, with an extraction between them:
 
-Results
--------
+1. Round 1 reads the base and its SPEFs, sets the clock tree's buffers
+   ``dont_touch``, and runs ``repair_routed`` (flow/incremental.tcl):
+   transition repair at 20% margin, setup repair at 20 ps, hold repair at
+   10 ps over the new uncertainty, transition repair again, a size-8 buffer at
+   the driver of any net that still breaks the limit, legalizing with every
+   unchanged cell locked, and routing of the nets whose pins changed, with
+   antenna rounds.
+2. flow/extract.tcl extracts round 1's database as sign-off does.
+3. Round 2 repeats the repair on those parasitics and writes the final
+   database, DEF, netlist and SPEFs.
 
-=====================================  ===============  ===============
-figure (sign-off)                      base             ECO
-=====================================  ===============  ===============
-setup WNS, slow, func                  -0.329 ns        -0.172 ns
-setup failing endpoints                32               13
-hold WNS (all modes and corners)       -0.051 ns        +0.015 ns
-fanout misses                          15               0
-SRAM output capacitance misses, slow   26               6
-port buffers missing                   235              221
-transition misses, slow                25 (1.5 ns)      95 (1.0 ns)
-DRC markers, LVS, antennas             0, clean, 0      0, clean, 0
-frozen logic, pins, outline            (start)          0 changes
-cells added, resized, moved            (start)          294, 324, 160
-nets rerouted (sign-off's count)       (start)          2,075
-power                                  80.06 mW         80.23 mW
-utilization                            51.3%            51.5%
-=====================================  ===============  ===============
+What failed on the way
+----------------------
 
-The remaining setup misses are table SRAM reads, from ``A_DOUT`` of the
-banks into the ``entryN_q`` capture registers, where the banks are clocked late
-against the registers (runs/signoff-base.rst, Clocks). The transition misses
-are now judged against the ECO's 1.0 ns, and the SRAM data inputs against
-their own 0.595 ns. The worst are ``u_lane1.u_bank3.u_sram/A_DIN[41]`` and
-``u_lane1.u_bank2.u_sram/A_DIN[41]`` at 2.0 ns. The ECO made the SRAM inputs
-worse: the worst SRAM input slew at typical was 0.43 ns in the base and is
-1.18 ns after. Its cause was not traced.
+=============  ==========================================================
+run            what happened
+=============  ==========================================================
+eco-trial-1    stopped in repair_design with RSZ-3006: the clock gates were
+               ``dont_touch``, and the scan enable net that reaches their
+               SCE pins could not be buffered. Only the tree's buffers are
+               held now; the gates have one size anyway.
+eco-trial-2    stopped at once: a script edit had dropped ``repair_routed``.
+eco-trial-3    stopped in the slow-edge step: a net with escaped brackets was
+               looked up by its timer name in the database. Nets and drivers
+               now come from the timer's objects.
+eco-trial-4    one round, completed: setup +0.043 ns, hold +0.006 ns, but 16
+               pins over transition, SRAM inputs up to 1.51 ns.
+eco-trial-5    two rounds, sizes 1 and 2 left out: setup +0.032 ns, hold
+               +0.014 ns, every transition met.
+=============  ==========================================================
 
-A second attempt
-----------------
+Cause of the slow SRAM inputs
+-----------------------------
 
-A second version of the script added ``buffer_ports`` with the port buffers
-held by dont-touch through repair, raised the setup margin to 0.15 ns and
-turned off buffer removal in setup repair. Its first run stopped in hold
-repair (RSZ-3009: a delay cell could not go ahead of a dont-touch port
-buffer); with the buffers freed before hold repair, the next run stopped just
-after legalizing with an error that the log does not show. It was not run
-again this session, and the committed script is the one that made the
-figures above.
+The last ECO of the first pass made the SRAM input edges worse, and
+eco-trial-4 did the same (``u_lane1.u_bank2.u_sram/A_DIN[25]`` at 1.51 ns
+against its own 0.595 ns). Tracing that net in both databases:
+
+.. code-block:: text
+
+   base: net17637 driver wire17646/X (sg13g2_buf_8), wire 0.271 pF, slew at A_DIN[25] 0.407 ns
+   ECO:  net17903 driver wire17912/X (sg13g2_buf_1), wire 0.172 pF, slew at A_DIN[25] 1.507 ns
+
+repair_design, fixing a neighbouring miss on this long net, split it and put
+a size-1 buffer in front of the SRAM. On a routed net the resizer has no
+estimate of its own and falls back to wire-load models (``EST-0027``), so it
+judged the 172 fF of wire as nothing. The same happened on
+``u_lane0.u_bank2.u_sram/A_ADDR[7]`` (size 1 driving 120 fF, 1.10 ns). Sizes 1
+and 2 are now left out of the ECO's repairs, and the second round catches
+what the first round's routing shows.
+
+eco-trial-5
+-----------
+
+On the base of ``base-closure-1``, from its extracted parasitics:
+
+=====================================  ===========  ===========  ===========
+figure (flow, extracted)               base         after round 1  after round 2
+=====================================  ===========  ===========  ===========
+setup WNS, slow, func                  +0.011 ns    +0.033 ns    +0.032 ns
+hold WNS, fast, 60 ps uncertainty      +0.014 ns    +0.015 ns    +0.014 ns
+pins over transition (1.0 ns, SRAM)    263          0            0
+=====================================  ===========  ===========  ===========
+
+.. code-block:: text
+
+   round 1: Found 263 slew violations. Resized 147 instances. Inserted 136 buffers in 149 nets.
+            slow edges buffered: 9 nets; incremental: 772 nets rerouted; antenna rounds 6 -> 0 nets
+   round 2: Found 22 slew violations. Resized 7 instances. Inserted 6 buffers in 15 nets.
+            incremental: 37 nets rerouted; antenna rounds 2 -> 0 nets
+
+``make eco-frozen`` (scripts/check_frozen.tcl) compared the SRAMs and the
+whole supply grid with the base and counted the change:
+
+.. code-block:: text
+
+   SRAMs compared: 12
+   standard cells in the base            39368
+   added                                   168
+     of them antenna diodes                 16
+   resized                                 155
+   moved                                    68
+   touched                                 323    0.82%      4%
+   hold buffers added                        2
+   hold buffer area (um2)                 32.7    0.00%    <10%
+   eco-frozen: passed
+
+Hold buffers and setup
+----------------------
+
+The ECO added no hold buffer of the resizer's (``make eco-hold-report``: 0),
+because the base already repairs hold with 30 ps of margin, which covers the
+20 ps that the new uncertainty adds. The two cells that the frozen check
+counts are delay cells that the transition repair sized in. The hold repair of
+the base landed where the plan expected, on the pin registers of the north
+edge and on scan data inputs. The same report run on the base lists its 343
+hold buffers and the setup slack at slow of the endpoint behind each:
+
+============================  =======  ==============================
+endpoint                      buffers  least setup slack at the endpoint
+============================  =======  ==============================
+input pin registers (``s0_``)  169     2.788 ns
+scan data inputs (SCD)         164     2.867 ns
+other registers                10      6.725 ns
+SRAM inputs                    0
+============================  =======  ==============================
+
+No SRAM input needed a hold buffer, because the SRAM clocks lead the registers
+by about 0.3 ns (runs/clock-tree.rst), which adds to their hold slack. Every
+endpoint behind a hold buffer keeps over 2.7 ns of setup slack, so the buffers
+cost no setup there.
+
+Equivalence and sign-off
+------------------------
+
+Sign-off's ``equiv`` check proves the ECO's netlist equal to the synthesized
+netlist (``files.synth``), the same reference against which the base's routed
+netlist is proved. Both proofs share that reference, so the ECO is equal to
+the base. We keep the synthesized netlist as the reference because the other
+checks that read ``files.synth`` (size, the RTL comparison) must see the same
+netlist in both variants. ``[frozen]`` also compares the ECO's logic, clock
+tree, pins, pin order, outline and TopMetal1 grid with the routed base
+directly. The ECO of the release run and its whole sign-off are in
+runs/release-1.0.rst.

@@ -6,3 +6,20 @@ flow-routed,global route,-0.232,-1.563,0.035,0,,
 flow-routed,final (flow extraction),0.484,0.000,-0.243,0,0,2199701
 signoff-base,sign-off (slow setup / fast hold),-0.329,-3.063,-0.050,0,0,2199700
 eco,ECO on the routed base (sign-off),-0.172,-1.252,0.015,0,0,2204510
+correlation,final of signoff-base re-timed with sign-off's extraction,-0.329,,-0.050,,,
+clock-builder,clock tree (tree builder alone; register skew 0.628 ns),,,,,,
+base-closure-1,detailed placement (ideal clocks),-1.571,-32.848,-0.151,,,2100411
+base-closure-1,clock tree (balanced; register skew 0.250 ns),-0.024,-0.024,0.039,,,2168430
+base-closure-1,global route,-0.188,-1.009,0.051,0,,
+base-closure-1,detailed route (extracted),-0.030,-0.069,-0.018,,0,
+base-closure-1,final after post-route repair (extracted),0.011,0.000,0.034,0,0,2181154
+signoff-try,sign-off of base-closure-1 (slow setup / fast hold),0.011,0.000,0.034,0,0,2181154
+eco-trial-1,ECO on base-closure-1: stopped at RSZ-3006 (dont_touch clock gate),,,,,,
+eco-trial-2,ECO on base-closure-1: stopped (repair_routed missing from the script),,,,,,
+eco-trial-3,ECO on base-closure-1: stopped (slow-edge net looked up by its timer name),,,,,,
+eco-trial-4,ECO on base-closure-1 (one round; 16 pins over transition),0.043,0.000,0.006,,0,
+eco-trial-5,ECO on base-closure-1 (two rounds; transitions met),0.032,0.000,0.014,,0,
+fixcheck,post-route and final of ba2c500 on the routed database of release-1.0,0.014,0.000,0.033,,,
+release-1.0,final (base; sign-off FAIL on 5 SRAM input transitions),0.012,0.000,0.033,0,0,2181295
+release-1.0,ECO (sign-off PASS),0.039,0.000,0.016,0,0,2184566
+release-1.0b,final (base; sign-off PASS),0.014,0.000,0.033,0,0,2181518

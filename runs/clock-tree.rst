@@ -1,0 +1,133 @@
+Clock trees built from the floorplan
+====================================
+
+Runs ``clock-builder`` (the tree builder alone) and ``clock-balanced`` (the
+committed flow/cts.tcl), both from the same placed database of the new
+outline, and the base run ``base-closure`` after routing.
+
+Cause
+-----
+
+In the first full pass (run signoff-base) the ``core_clk`` registers were
+reached 1.99 to 2.85 ns after the pin at slow, 0.87 ns apart. The tree
+builder puts the 92 clock-gate inputs and the 12 SRAM clock pins on one
+"macro" tree and the free registers on another, builds each gated branch on
+its own, and then balances the trees with chains of size-16 delay buffers on
+its own estimate of their delays. A dump of every gate's input arrival and of
+its registers' arrivals (the tree builder alone, placed parasitics at slow)
+showed where the spread comes from.
+
+.. code-block:: text
+
+   u_lane1.u_read_gate0.u_cell     in=1.641 n=65  sinks 2.576..2.697
+   u_word_delay.g_stage[2].u_gate  in=1.811 n=192 sinks 2.801..2.856
+   u_decode.u_gate.u_cell          in=1.931 n=455 sinks 2.752..2.936
+   u_host.gen_response_stage[3]    in=2.555 n=64  sinks 3.180..3.242
+   u_host.gen_port_counter[0]...   in=2.613 n=16  sinks 3.144..3.151
+
+Inside one gated branch the registers lie within 0.05 to 0.18 ns, but the
+gates themselves are reached anywhere from 1.64 to 2.61 ns, and a branch of
+192 registers spread along the whole north band adds about 1 ns where one of
+16 adds 0.5 ns. The builder's balancing missed by up to 0.7 ns. The same dump
+showed 15 branch buffers of the gated trees (side delay, the response stages,
+the table request) driving 16 sinks, and every buffer at size 16.
+
+Fix
+---
+
+flow/cts.tcl keeps the builder for the topology and then finishes the tree
+with the steps of flow/clock_finish.tcl.
+
+* A size-16 buffer at each clock pin (``core_clk`` at the north centre,
+  ``qm_clk`` on the east edge) drives the tree, so the pin sees one load.
+* Every tree buffer over fanout 8 gets a copy that takes the east half of its
+  loads, so each clock net meets the kit's limit in the tree itself.
+* A buffer that drives only clock pins takes the smallest size (4, 8 or 16)
+  whose edge stays under 100 ps at slow.
+* Latency balance at slow on placed parasitics. Each gate's branch, each
+  leaf of the free registers and each SRAM clock pin is a group entered at
+  one pin. The target is the latest group's mean arrival, taken once before
+  any delay goes in. Delay cells (``sg13g2_dlygate4sd1..3``, or a size-2
+  buffer for the last step) go in ahead of each group's entry until its mean
+  is within 50 ps of the target. The SRAM clock pins are aimed 0.3 ns ahead,
+  because their reads bind and their address paths have over 4 ns to spare.
+  A second pass takes every leaf as a group, gated or not, with 80 ps of
+  tolerance, and trims the spread inside the large gated branches.
+
+A first version reset the target every round, and it crept up by 40 ps a
+round for twelve rounds without settling, because a group that overshot
+became the new target for the rest (run ``base-closure`` before its restart
+from the clock tree). With the target fixed once, the balance settles in six
+rounds.
+
+Result
+------
+
+Placed parasitics at slow, after the tree and before timing repair:
+
+==============================  ===================  ===================
+figure                          tree builder alone   committed flow
+==============================  ===================  ===================
+``core_clk`` registers          2.126 to 2.754 ns    2.893 to 3.142 ns
+register skew                   0.628 ns             0.250 ns
+``qm_clk`` registers            1.277 to 1.290 ns    1.422 to 1.454 ns
+buffers over fanout 8           15                   0
+size-16 tree buffers            1,923                623
+size-8 and size-4 leaves        0                    1,285 (217 and 1,068)
+balance cells                   0                    1,032 (863 size-2
+                                                     buffers, 161 delay cells,
+                                                     8 size-8 SRAM buffers)
+==============================  ===================  ===================
+
+.. code-block:: text
+
+   clock balance core_clk: target 2.977 ns, set by u_lane1.u_bank1.u_sram
+   clock balance core_clk round 0: 226 delay cells
+   ...
+   clock balance core_clk round 6: 0 delay cells
+   clock spread core_clk: 6508 registers from 2.893 to 3.142 ns, skew 0.250 ns
+
+After routing
+-------------
+
+``make clock-report`` on the routed base of ``base-closure-1``, with the
+extracted parasitics of each corner:
+
+.. code-block:: text
+
+   register core_clk func slow: 6508 flops, arrival 2.532 to 2.972 ns, mean 2.770, skew 0.440 ns
+   clock-report: FAIL, core_clk register skew 0.440 ns at slow in func, over 0.30 ns
+   register qm_clk func slow: 44 flops, arrival 1.120 to 1.154 ns, mean 1.131, skew 0.034 ns
+   register core_clk func fast: 6508 flops, arrival 1.132 to 1.296 ns, mean 1.217, skew 0.164 ns
+
+==================================  ===============  ================
+figure, slow                        signoff-base     base-closure-1
+==================================  ===============  ================
+``core_clk`` register skew          0.87 ns          0.440 ns
+sign-off's ``clock_skew_ns``        0.79 ns          0.419 ns
+sign-off's port register skew       (passed)         0.211 ns (limit 0.5)
+clock slew at typical               (passed)         125.5 ps (limit 150)
+clock power on the workload         28.8 mW          22.7 mW
+==================================  ===============  ================
+
+The skew halved, but it misses the 0.30 ns target after routing. The balance
+works on placed parasitics, and the routed clock nets (detours around the
+bank channels, the extracted via resistance) spread the leaves by another
+0.2 ns that it cannot see. The release run's figures are in
+runs/release-1.0.rst, and the miss stands in signoff/pending as
+``clock_skew``.
+
+Three attempts were made at the tree stage: the builder's own latency
+balance (0.628 ns placed, 0.87 ns routed in the first pass), the group
+balance of the gated branches and free leaves (0.328 ns placed), and the same
+with the leaf trim (0.250 ns placed, 0.440 ns routed). The next step is a
+second balance on extracted parasitics, in the post-route stage, before the
+nets that it touches are routed again.
+
+Not done
+--------
+
+The builder still adds its own dummy loads (366, mostly size-1 inverters)
+and the delay chains at its root, which the balance then works around. The
+tree was not rebuilt by hand as an H-tree from the pin, so the insertion
+delay (about 3 ns at slow) is higher than a designed trunk would give.

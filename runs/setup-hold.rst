@@ -1,0 +1,66 @@
+Setup and hold of the base
+==========================
+
+Runs signoff-base (before), ``base-closure-1`` (the first run of the closure
+flow) and ``release-1.0``.
+
+Cause
+-----
+
+The first full pass closed against nominal parasitics (runs/correlation.rst)
+and had no repair after detailed routing, so sign-off found what routing and
+the real capacitance added.
+
+.. code-block:: text
+
+   setup -0.329 ns at slow in func, 32 endpoints (u_rewrite.s8_valid to u_rewrite.out_data[35])
+   hold  -0.050 ns at fast in func and shift (u_lane0.reverse_read_s7 SCD)
+
+Fix
+---
+
+All stages time at sign-off's corner RC. A post-route stage
+(flow/post_route.tcl) reads the extracted SPEF of each corner, made in a
+session of its own, and repairs transition, setup with 50 ps of margin and
+hold with 30 ps, then legalizes only the changed cells and reroutes the nets
+whose pins changed. The hold margin covers the 20 ps that the production
+stepping adds to the hold uncertainty, so that its ECO has little hold to
+mend. The clock tree's latency balance (runs/clock-tree.rst) removed the
+0.3 ns of skew that the worst path of the first pass carried.
+
+A first try extracted in the same session as the rerouting. The router then
+stopped on the extracted wires (``DRT-1010 Unsupported non-orthogonal wire``
+on untouched nets beside the SRAM pins), so extraction now runs alone
+(flow/extract.tcl).
+
+Figures of ``base-closure-1``
+-----------------------------
+
+Slow setup and fast hold, from the stage reports (placed parasitics up to
+the tree, global-route parasitics at global route, extracted after routing).
+
+========================================  ==========  ==========
+stage                                     setup WNS   hold WNS
+========================================  ==========  ==========
+placement, ideal clocks, before repair    -1.571 ns   -0.151 ns
+clock tree, after repair                  -0.024 ns   +0.039 ns
+global route, before repair               -1.234 ns   -0.018 ns
+global route, after repair                -0.188 ns   +0.051 ns
+detailed route, extracted                 -0.030 ns   -0.018 ns
+post-route repair, extracted (final)      +0.011 ns   +0.034 ns
+sign-off (run signoff-try)                met         met
+========================================  ==========  ==========
+
+The global route estimate reads about 1.2 ns worse than the tree's before
+repair and 0.16 ns worse than extraction after it, as expected on this kit.
+Sign-off of the run met setup and hold in both modes at every corner, and
+the pending row for the base's slack had nothing left under it.
+
+The worst setup path after routing starts at ``u_decode.port_select_q`` and
+ends at ``header_error_events``, with the launch clock 0.3 ns later than the
+capture at global route. The post-route repair took it to +0.011 ns.
+
+Sign-off of the release builds (runs/release-1.0.rst) met setup and hold in
+both modes at every corner: setup +0.014 ns at slow and hold +0.033 ns at
+fast in release-1.0b (+0.012 and +0.033 ns in release-1.0), hold at slow
++0.128 ns.
