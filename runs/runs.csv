@@ -23,3 +23,4 @@ fixcheck,post-route and final of ba2c500 on the routed database of release-1.0,0
 release-1.0,final (base; sign-off FAIL on 5 SRAM input transitions),0.012,0.000,0.033,0,0,2181295
 release-1.0,ECO (sign-off PASS),0.039,0.000,0.016,0,0,2184566
 release-1.0b,final (base; sign-off PASS),0.014,0.000,0.033,0,0,2181518
+release-1.0b,ECO (sign-off PASS),0.037,0.000,0.016,0,0,2184599
