@@ -177,6 +177,7 @@ eco-hold-report: flow/eco_hold_report.tcl
 eco-own-checks: eco
 	status=0; $(MAKE) eco-frozen eco-frozen-fault eco-hold-report || status=1; \
 	$(MAKE) scan-shift NETLIST=$(ECO_BUILD)/9_final.v CHECKS=build/checks/eco-scan || status=1; \
+	$(MAKE) reset-sim-routed RESET_SIM_ROUTED_NETLIST=$(ECO_BUILD)/9_final.v CHECKS=build/checks/eco-reset || status=1; \
 	$(MAKE) clock-report CLOCK_BUILD=$(ECO_BUILD) CLOCK_SDC_PREFIX=eco_ || status=1; exit $$status
 
 signoff-eco: eco eco-views
@@ -190,7 +191,7 @@ include scripts/eco_checks.mk
 include scripts/integration.mk
 
 own-checks: scan-shift scan-shift-fault sram-pin-reset sram-pin-reset-fault reset-sim reset-sim-fault \
-	utilization utilization-fault clock-report
+	reset-sim-routed reset-sim-routed-fault utilization utilization-fault clock-report
 
 signoff-base: gds views
 	status=0; $(MAKE) -k own-checks || status=1; \

@@ -9,7 +9,8 @@ STDCELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_VERILOG := $(SRAM_DIR)/verilog
 TIME_LIMIT := timeout 1200
 
-.PHONY: scan-shift scan-shift-fault reset-sim reset-sim-fault sram-pin-reset sram-pin-reset-fault
+.PHONY: scan-shift scan-shift-fault reset-sim reset-sim-fault reset-sim-routed reset-sim-routed-fault \
+	sram-pin-reset sram-pin-reset-fault
 
 # Netlist of a flow database, written into the checks folder
 $(CHECKS)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl flow/common.tcl
@@ -47,39 +48,72 @@ RESET_SIM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_VERILOG)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
 	$(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+RESET_SIM_CELLS := $(CHECKS)/reset_sim_cells.v
+RESET_SIM_ROUTED_NETLIST ?= $(CHECKS)/9_final.v
 
-# Built afresh on every run, so that a model from other sources never stands in.
-# The netlist is checked here rather than made a prerequisite, because its rule
-# would rerun synthesis in build/flow. The kit's cell models draw a "sorry" for
-# every edge-sensitive ifnone path, which Icarus ignores, so those lines are
-# left out of the printed log.
-RESET_SIM_BUILD := mkdir -p $(CHECKS)/logs && rm -f $(CHECKS)/reset_sim.vvp $(CHECKS)/logs/reset_sim*.log && \
-	if [ ! -f $(RESET_SIM_NETLIST) ]; then \
-		echo "reset-sim: FAIL, no netlist $(RESET_SIM_NETLIST) (make synth)"; exit 1; fi && \
-	if [ -n "$$(find $(RTL_FILES) -newer $(RESET_SIM_NETLIST))" ]; then \
-		echo "reset-sim: note, $(RESET_SIM_NETLIST) is older than the RTL"; fi && \
-	iverilog -g2012 -DFUNCTIONAL -s reset_sim_tb -o $(CHECKS)/reset_sim.vvp $(RESET_SIM_MODELS) \
-	-l $(STDCELL_VERILOG)/sg13g2_stdcell.v -l $(STDCELL_VERILOG)/sg13g2_udp.v \
-	$(RESET_SIM_NETLIST) scripts/reset_sim_tb.sv > $(CHECKS)/logs/reset_sim_build.log 2>&1; \
-	status=$$?; grep -v 'ifnone with an edge-sensitive path' $(CHECKS)/logs/reset_sim_build.log; exit $$status
+# The kit's cell models have no delay, so behind a clock tree a flop's Q can
+# change in the same time step as the delayed clock edge reaches the next flop,
+# which then takes the new value. Every flop and latch output gets 100 ps here,
+# on a run-time copy of the kit's models, and the copy fails if a cell was missed.
+$(RESET_SIM_CELLS): $(STDCELL_VERILOG)/sg13g2_stdcell.v scripts/checks.mk
+	@mkdir -p $(CHECKS)
+	sed -E 's/^(\s*buf) (\((Q|Q_N), int_fwire_IQN?\);)/\1 #0.1 \2/' $< > $@.part
+	test "$$(grep -c '^\s*buf #0.1 (Q, int_fwire_IQ);' $@.part)" -eq \
+		"$$(grep -c '^\s*ihp_\(dff\|latch\)[a-z0-9_]* (int_fwire_IQ,' $<)"
+	mv $@.part $@
 
-# The bench runs on the synthesized netlist, since Icarus cannot elaborate the
-# RTL (packed array parameters, loop-indexed writes to struct fields and a
-# continuous assignment to an element of a variable array).
-reset-sim: scripts/reset_sim_tb.sv $(RESET_SIM_MODELS)
-	$(RESET_SIM_BUILD)
-	$(TIME_LIMIT) vvp -n $(CHECKS)/reset_sim.vvp > $(CHECKS)/logs/reset_sim.log 2>&1; \
-		status=$$?; grep '^reset-sim:' $(CHECKS)/logs/reset_sim.log; exit $$status
-	grep -q '^reset-sim: passed' $(CHECKS)/logs/reset_sim.log
+# $(1) run name, $(2) netlist, $(3) iverilog options. Each run builds its own
+# simulation afresh, so that a model from other sources never stands in and two
+# runs never share one. The kit's cell models draw a "sorry" for every
+# edge-sensitive ifnone path, which Icarus ignores, so those lines are left out
+# of the printed log.
+define reset_sim_build
+	mkdir -p $(CHECKS)/logs && rm -f $(CHECKS)/$(1).vvp $(CHECKS)/logs/$(1).log $(CHECKS)/logs/$(1)_build.log && \
+	if [ ! -f $(2) ]; then echo "reset-sim: FAIL, no netlist $(2)"; exit 1; fi && \
+	if [ -n "$$(find $(RTL_FILES) -newer $(2))" ]; then \
+		echo "reset-sim: note, $(2) is older than the RTL"; fi && \
+	iverilog -g2012 -DFUNCTIONAL $(3) -s reset_sim_tb -o $(CHECKS)/$(1).vvp $(RESET_SIM_MODELS) \
+	-l $(RESET_SIM_CELLS) -l $(STDCELL_VERILOG)/sg13g2_udp.v \
+	$(2) scripts/reset_sim_tb.sv > $(CHECKS)/logs/$(1)_build.log 2>&1; \
+	status=$$?; grep -v 'ifnone with an edge-sensitive path' $(CHECKS)/logs/$(1)_build.log; exit $$status
+endef
+
+define reset_sim_pass
+	$(call reset_sim_build,$(1),$(2),$(3))
+	$(TIME_LIMIT) vvp -n $(CHECKS)/$(1).vvp > $(CHECKS)/logs/$(1).log 2>&1; \
+		status=$$?; grep '^reset-sim:' $(CHECKS)/logs/$(1).log; exit $$status
+	grep -q '^reset-sim: passed' $(CHECKS)/logs/$(1).log
+endef
+
+define reset_sim_fault
+	$(call reset_sim_build,$(1),$(2),$(3))
+	! $(TIME_LIMIT) vvp -n $(CHECKS)/$(1).vvp +fault=no_qm_reset > $(CHECKS)/logs/$(1).log 2>&1
+	grep '^reset-sim:' $(CHECKS)/logs/$(1).log
+	grep -q '^reset-sim: control output qm_cong_ready unknown' $(CHECKS)/logs/$(1).log
+	grep -q '^reset-sim: FAIL' $(CHECKS)/logs/$(1).log
+endef
+
+# The synthesized netlist is checked in the recipe rather than made a
+# prerequisite, because its rule would rerun synthesis in build/flow. The bench
+# runs on netlists only, since Icarus cannot elaborate the RTL (packed array
+# parameters, loop-indexed writes to struct fields and a continuous assignment
+# to an element of a variable array).
+reset-sim: scripts/reset_sim_tb.sv $(RESET_SIM_MODELS) $(RESET_SIM_CELLS)
+	$(call reset_sim_pass,reset_sim,$(RESET_SIM_NETLIST))
 
 # The check must fail when qm_rst_n is not asserted from time zero
-reset-sim-fault: scripts/reset_sim_tb.sv $(RESET_SIM_MODELS)
-	$(RESET_SIM_BUILD)
-	! $(TIME_LIMIT) vvp -n $(CHECKS)/reset_sim.vvp +fault=no_qm_reset > $(CHECKS)/logs/reset_sim_fault.log 2>&1
-	grep '^reset-sim:' $(CHECKS)/logs/reset_sim_fault.log
-	grep -q '^reset-sim: control output qm_cong_ready unknown' $(CHECKS)/logs/reset_sim_fault.log
-	grep -q '^reset-sim: FAIL' $(CHECKS)/logs/reset_sim_fault.log
+reset-sim-fault: scripts/reset_sim_tb.sv $(RESET_SIM_MODELS) $(RESET_SIM_CELLS)
+	$(call reset_sim_fault,reset_sim_fault,$(RESET_SIM_NETLIST))
 	@echo "reset-sim-fault: the check failed without the qm reset, as it must"
+
+# Routed netlist, with its scan chains, clock tree, repair buffers, ties,
+# antenna diodes and fill, in operation (scan_en and test_mode at 0)
+reset-sim-routed: scripts/reset_sim_tb.sv $(RESET_SIM_MODELS) $(RESET_SIM_CELLS) $(RESET_SIM_ROUTED_NETLIST)
+	$(call reset_sim_pass,reset_sim_routed,$(RESET_SIM_ROUTED_NETLIST),-DSTITCHED_SCAN)
+
+reset-sim-routed-fault: scripts/reset_sim_tb.sv $(RESET_SIM_MODELS) $(RESET_SIM_CELLS) $(RESET_SIM_ROUTED_NETLIST)
+	$(call reset_sim_fault,reset_sim_routed_fault,$(RESET_SIM_ROUTED_NETLIST),-DSTITCHED_SCAN)
+	@echo "reset-sim-routed-fault: the check failed without the qm reset, as it must"
 
 # SRAM pin flops without asynchronous reset
 

@@ -102,7 +102,19 @@ module reset_sim_tb;
   real  first_unknown [OUTPUTS];
   bit   checking = 1'b0;
 
+  // In a netlist with stitched chains, scan_out shows the last flop of each
+  // chain. Some chains end at SRAM read registers, which have no reset and stay
+  // unknown until their bank is read, and scan_out carries nothing in operation,
+  // so there it is reported and not counted as a failure.
+  localparam int SCAN_OUT = 12;
+`ifdef STITCHED_SCAN
+  localparam bit SCAN_OUT_HELD = 1'b0;
+`else
+  localparam bit SCAN_OUT_HELD = 1'b1;
+`endif
+
   function automatic string output_kind(input int index);
+    if (index == SCAN_OUT && !SCAN_OUT_HELD) return "test";
     if (index < CONTROLS) return "control";
     return "data";
   endfunction
@@ -453,7 +465,7 @@ module reset_sim_tb;
       if (unknown_count[i] != 0) begin
         $display("reset-sim: %0s output %0s unknown in %0d cycles, first at %0.1f ns",
                  output_kind(i), output_name[i], unknown_count[i], first_unknown[i]);
-        failures++;
+        if (i != SCAN_OUT || SCAN_OUT_HELD) failures++;
       end
     end
     if (failures != 0) begin
@@ -464,7 +476,7 @@ module reset_sim_tb;
       $display("reset-sim: FAIL, the traffic did not reach the outputs");
       $fatal(1);
     end
-    $display("reset-sim: passed, no unknown output in %0d cycles", checked_cycles);
+    $display("reset-sim: passed, no unknown control or data output in %0d cycles", checked_cycles);
     $finish;
   end
 

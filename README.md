@@ -102,13 +102,19 @@ freeze an RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
 
 The project's own checks are `make scan-shift`, `make sram-pin-reset`,
-`make reset-sim`, `make utilization`, `make clock-report` and, for the ECO,
-`make eco-frozen` and `make eco-hold-report`. Each check has a fault target
-that shows it failing, except the two reports. The four-state reset simulation
-runs on the synthesized netlist with the kit's cell models, because Icarus
-cannot elaborate the RTL (packed array parameters, loop-indexed writes to
-struct fields). Block-level metal density is not judged, because fill belongs
-to the chip.
+`make reset-sim`, `make reset-sim-routed`, `make utilization`,
+`make clock-report` and, for the ECO, `make eco-frozen` and
+`make eco-hold-report`. Each check has a fault target that shows it failing,
+except the two reports. The four-state reset simulation runs on netlists,
+because Icarus cannot elaborate the RTL (packed array parameters,
+loop-indexed writes to struct fields): `reset-sim` on the synthesized one and
+`reset-sim-routed` on the one written from the routed database, with scan off.
+Both use the kit's cell models with 100 ps added to every flop and latch
+output, because with no delay at all a flop behind the clock tree can take
+the value its neighbour launched on the same edge. In the routed netlist
+`scan_out` shows the chain ends, some of which are SRAM read registers without
+reset, so there it is reported and not judged. Block-level metal density is
+not judged, because fill belongs to the chip.
 
 ## Using it
 
