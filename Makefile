@@ -20,7 +20,7 @@ export CLOCK_PERIOD_PS := 8695
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/common.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn global place cts groute droute post final gds views signoff own-checks eco-size clock-report eco signoff-eco \
+.PHONY: all synth floorplan scan pdn global place cts groute droute clock-balance post final gds views signoff own-checks eco-size clock-report eco signoff-eco \
 	signoff-base eco-views eco-own-checks eco-hold-report utilization utilization-fault \
 	ci ci-flow ci-signoff early check-floorplan check-floorplan-fault placed-image routed-image clean-flow
 
@@ -35,6 +35,7 @@ place: $(BUILD)/6_placed.odb
 cts: $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
 droute: $(BUILD)/9_droute.odb
+clock-balance: $(BUILD)/9_clock.odb
 post: $(BUILD)/9_post.odb
 final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
@@ -73,7 +74,13 @@ $(BUILD)/9_droute.odb: flow/detail_route.tcl $(FLOW_COMMON) $(BUILD)/8_groute.od
 $(BUILD)/9_droute_slow.spef: flow/extract.tcl $(FLOW_COMMON) $(BUILD)/9_droute.odb
 	STAGE=9_droute $(OPENROAD) -log $(BUILD)/logs/9_droute_extract.log flow/extract.tcl > /dev/null
 
-$(BUILD)/9_post.odb: flow/post_route.tcl flow/incremental.tcl $(FLOW_COMMON) $(BUILD)/9_droute_slow.spef
+$(BUILD)/9_clock.odb: flow/clock_rebalance.tcl flow/clock_finish.tcl flow/incremental.tcl $(FLOW_COMMON) $(BUILD)/9_droute_slow.spef
+	$(OPENROAD) -log $(BUILD)/logs/9_clock.log flow/clock_rebalance.tcl > /dev/null
+
+$(BUILD)/9_clock_slow.spef: flow/extract.tcl $(FLOW_COMMON) $(BUILD)/9_clock.odb
+	STAGE=9_clock $(OPENROAD) -log $(BUILD)/logs/9_clock_extract.log flow/extract.tcl > /dev/null
+
+$(BUILD)/9_post.odb: flow/post_route.tcl flow/incremental.tcl $(FLOW_COMMON) $(BUILD)/9_clock_slow.spef
 	$(OPENROAD) -log $(BUILD)/logs/9_post.log flow/post_route.tcl > /dev/null
 
 $(BUILD)/9_final.odb: flow/final.tcl $(FLOW_COMMON) $(BUILD)/9_post.odb

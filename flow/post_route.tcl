@@ -2,11 +2,11 @@
 # routing of what it touched
 source flow/common.tcl
 source flow/incremental.tcl
-open_stage 9_droute 1
+open_stage 9_clock 1
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 foreach corner $corners {
-    read_spef -corner $corner $build/9_droute_$corner.spef
+    read_spef -corner $corner $build/9_clock_$corner.spef
 }
 stage_reports post_route_before
 
