@@ -154,7 +154,7 @@ proc add_pin_diodes {report prefix} {
 # locked legalizing and rerouting of what changed. The transition margin is
 # 20%, because nets that are routed again can come out longer than the
 # resizer's estimate.
-proc repair_routed {prefix setup_margin hold_margin} {
+proc repair_routed {prefix setup_margin hold_margin {sizing_first 0}} {
     # On a routed net the resizer falls back to wire-load models (EST-0027),
     # so it put size-1 buffers on SRAM input wires of 180 fF, at 1.58 ns
     # against the SRAMs' 0.595 ns (release-1.0 base, and the first ECO
@@ -163,6 +163,10 @@ proc repair_routed {prefix setup_margin hold_margin} {
     snapshot_routed
     remove_fillers
     global_route -start_incremental
+    if {$sizing_first} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
+            -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
+    }
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose

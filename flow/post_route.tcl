@@ -10,11 +10,13 @@ foreach corner $corners {
 }
 stage_reports post_route_before
 
-# The resizer estimates the nets that it makes, and the nets that are routed
-# again came out up to 20 ps slower on one path (the first trial of the
-# second clock balance, 50 ps of margin, -0.004 ns after routing), so setup
-# is repaired to 100 ps. The hold margin of 30 ps covers the 20 ps that the
+# Setup is first repaired by sizing alone. A resized cell keeps its nets'
+# extracted parasitics, while a pin swap or a new buffer leaves its nets with
+# none, so that the resizer times them as ideal: in the first build with the
+# second clock balance it read +0.082 ns on a path that came out at
+# -0.004 ns. The margin is 100 ps, because nets that are routed again came
+# out up to 20 ps slower. The hold margin of 30 ps covers the 20 ps that the
 # production stepping adds, so that its ECO has little hold to mend.
-repair_routed post_route 0.1 0.03
+repair_routed post_route 0.1 0.03 1
 
 save_stage 9_post
