@@ -163,14 +163,20 @@ proc repair_routed {prefix setup_margin hold_margin {sizing_first 0}} {
     snapshot_routed
     remove_fillers
     global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
     if {$sizing_first} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
             -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
     }
-    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
-    repair_design -slew_margin 20 -cap_margin 20
+
+    # After sizing, repair_design can stop on a resized cell's net whose
+    # global route misses a pin (RSZ-0074, _39678_/Y in the first trial).
+    # The slow edges that it leaves are buffered below.
+    if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+        puts "repair_routed: second repair_design stopped: $message"
+    }
     buffer_slow_edges
     legalize_changed
     reroute_touched $::reports/${prefix}_congestion.rpt
