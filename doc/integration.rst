@@ -134,7 +134,11 @@ after the pin at slow (2.77 ns mean) and 1.13 to 1.30 ns at fast, and the
 (``make clock-report``, run release-1.0b). Sign-off's mean arrival, which the
 port budgets count from, is 2.638 ns at slow, 1.687 ns at typical and
 1.159 ns at fast for ``core_clk``. The ECO leaves the clock tree alone, so
-both revisions have the same figures. Every switching port meets one
+both revisions have the same figures. These figures are from release 1.0. After the
+second clock balance of release 1.1 the ``core_clk`` registers are reached
+2.86 to 3.05 ns after the pin at slow (2.94 ns mean) and 1.25 to 1.35 ns at
+fast, and the SRAM clock pins 0.27 to 0.36 ns before that mean at slow; the
+views of a release 1.1 build carry its own latencies. Every switching port meets one
 ``sg13g2_buf_4`` at its pin, and each clock pin meets one ``sg13g2_buf_16``.
 
 Each reset is asserted asynchronously and released through a two-flop

@@ -124,6 +124,63 @@ with the leaf trim (0.250 ns placed, 0.440 ns routed). The next step is a
 second balance on extracted parasitics, in the post-route stage, before the
 nets that it touches are routed again.
 
+Fourth attempt: a second balance after routing
+----------------------------------------------
+
+Run ``clock-rebalance`` took the routed database and SPEFs of a clean build
+of commit 802db61 and ran the new stage ``make clock-balance``
+(flow/clock_rebalance.tcl) on them. The registers of each leaf buffer are a
+group, and each group's mid-point is read on the extracted parasitics at
+slow. A common centre is chosen as the one that gives the least predicted
+register spread once the chains are in, and every group that lies early of
+it by at least half a head's delay gets a chain ahead of its leaf buffer.
+
+The chain's head has the leaf buffer's own size, so the net ahead of it keeps
+its load. In a first trial on placed parasitics (the tree-stage database)
+the chains began with a size-2 buffer or a delay cell, and the 13 fF that
+each took off a size-16 leaf's input sped up the net ahead, so that leaves
+already balanced on it moved by up to 0.13 ns and the spread came out at
+0.202 ns against 0.114 ns predicted. With the head at the leaf's size the
+same trial gave 0.146 ns. Delay cells follow the head, and each
+chain is then stepped on its own measured delay from the head to the leaf
+buffer's output, which does not depend on the new nets' missing parasitics.
+The SRAM clock pins are aimed 0.3 ns ahead of the centre through the buffer
+that drives them.
+
+.. code-block:: text
+
+   clock spread core_clk: 6508 registers from 2.532 to 2.975 ns, skew 0.444 ns
+   clock rebalance: centre 2.932 ns, predicted register spread 0.115 ns with 1966 cells
+   clock rebalance: head sg13g2_buf_4 0.126 ns, median of 666
+   clock rebalance core_clk: 1231 leaves given a chain
+   clock rebalance core_clk: chain error -0.070 to 0.088 ns
+   incremental: 2093 nets rerouted
+
+The first trial left the SRAMs out. They then stood 0.72 ns ahead of the
+registers instead of 0.3 ns, and a bitmap SRAM's ``B_MEN`` failed setup by
+0.42 ns before repair. With the SRAMs aimed as well, ``make clock-report`` on
+the routed, extracted result read:
+
+==================================  ===============  ================
+figure                              before           after
+==================================  ===============  ================
+``core_clk`` register skew, slow    0.444 ns         0.183 ns
+``core_clk`` register skew, fast    0.164 ns         0.104 ns
+register mean arrival, slow         2.770 ns         2.939 ns
+SRAMs ahead of the register mean    0.49 to 0.72 ns  0.27 to 0.36 ns
+==================================  ===============  ================
+
+The price is about 2,000 cells and 0.17 ns more insertion delay, which the
+5% clock derate turns into a few ps more pessimism on paths between leaves
+that have different chains. The trial's final stage then read setup
+-0.004 ns on one path, which the post-route repair's setup margin (now
+100 ps) covers.
+
+The release build ``release-1.1`` gave the same figures: 0.183 ns of register
+skew at slow in the base and 0.184 ns in the ECO, and both revisions passed
+sign-off (runs/release-1.1.rst). The ``clock_skew`` row is gone from
+signoff/pending.
+
 Not done
 --------
 

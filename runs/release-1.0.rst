@@ -24,6 +24,17 @@ Two builds were run for the release. Both use the RTL of commit 190373f.
    everything was rebuilt: post-route repair, final, GDS, views, the own
    checks, the ECO and both sign-offs.
 
+``release-1.0c``
+   ``make signoff`` in a clean clone of commit 802db61 (the release 1.0
+   commit, whose flow and check scripts are those of ba2c500) with an empty
+   build folder, started at 05:53 of the next session and run to its end
+   without any change. It reproduced release-1.0b to the last figure:
+   ``SIGNOFF PASS sorong_pcl-base: 29 passed``, setup +0.014425 ns and hold
+   +0.033111 ns, and ``SIGNOFF PASS sorong_pcl-eco: 30 passed``, setup
+   +0.036952 ns, hold +0.01596 ns and 0.8912% of cells touched. Its own
+   checks passed except the clock report (0.441 ns base, 0.435 ns ECO), so
+   ``make signoff`` ended with status 2 after 2 hours 23 minutes.
+
 ``release-1.0b``
 ----------------
 

@@ -24,3 +24,11 @@ release-1.0,final (base; sign-off FAIL on 5 SRAM input transitions),0.012,0.000,
 release-1.0,ECO (sign-off PASS),0.039,0.000,0.016,0,0,2184566
 release-1.0b,final (base; sign-off PASS),0.014,0.000,0.033,0,0,2181518
 release-1.0b,ECO (sign-off PASS),0.037,0.000,0.016,0,0,2184599
+release-1.0c,final (base; clean make signoff of 802db61; sign-off PASS),0.014,0.000,0.033,0,0,2181518
+release-1.0c,ECO (sign-off PASS),0.037,0.000,0.016,0,0,2184599
+clock-rebalance,clock balance after routing (trial; register skew 0.444 -> 0.183 ns),,,,,,
+clock-rebalance,final with the post-route repair of 212771d (trial),-0.004,-0.004,0.030,,,
+clock-rebalance,final with the post-route repair of abf6d0c (trial),0.099,0.000,0.030,,,
+release-1.1a,final (base; sign-off FAIL on setup),-0.004,-0.004,0.030,0,,
+release-1.1,final (base; sign-off PASS; register skew 0.183 ns),0.099,0.000,0.030,0,0,2209915
+release-1.1,ECO (sign-off PASS),0.087,0.000,0.015,0,0,2213051

@@ -64,3 +64,41 @@ Sign-off of the release builds (runs/release-1.0.rst) met setup and hold in
 both modes at every corner: setup +0.014 ns at slow and hold +0.033 ns at
 fast in release-1.0b (+0.012 and +0.033 ns in release-1.0), hold at slow
 +0.128 ns.
+
+With the second clock balance
+-----------------------------
+
+The second clock balance (runs/clock-tree.rst) moves most register leaves
+0.1 to 0.4 ns later and the SRAMs with them, so the post-route repair starts
+from a different place: -0.163 ns of setup at slow (nine endpoints, the worst
+at a bitmap SRAM's ``B_MEN`` and at ``header_error_events[0]``) and -0.075 ns
+of hold at fast (four endpoints).
+
+The trial on the ``clock-rebalance`` database and the clean build
+``release-1.1a`` (commit 455ec18, with 212771d pulled in before its
+post-route stage) both ended at -0.004 ns of setup after routing, and
+sign-off's slack check of release-1.1a failed on it. The resizer had
+read +0.082 ns on that path at the end of its repair. Its pin swaps and
+buffers leave their nets without parasitics, and it times such nets as
+ideal, so its last moves were worth less than it counted. Raising the setup
+margin from 50 to 100 ps changed nothing, because the repair stopped at the
+same moves.
+
+The post-route repair now sizes first (``repair_timing`` with pin swaps,
+cloning and buffering off). A resized cell keeps its nets' extracted
+parasitics, and reading the SPEFs again after a sizing pass gave exactly the
+same worst slack. Sizing took the worst slack from -0.163 to -0.035 ns with
+nine cells, and the full repair after it to +0.103 ns.
+
+=============================================  ==========  ==========
+post-route trial on the same routed database   setup WNS   hold WNS
+=============================================  ==========  ==========
+before repair                                  -0.163 ns   -0.075 ns
+212771d, after rerouting and extraction        -0.004 ns   +0.030 ns
+abf6d0c, after rerouting and extraction        +0.099 ns   +0.030 ns
+=============================================  ==========  ==========
+
+A first version sized before ``repair_design`` and then stopped in it on a
+resized cell's net whose global route missed a pin (``RSZ-0074``). Sizing now
+follows the first ``repair_design``, and the second one, after hold repair,
+reports and goes on if it stops. It did not stop in the trial.

@@ -11,39 +11,36 @@ hierarchy of hardened blocks, so flat timing is the block's own timing.
 
 ![closed base](runs/routed.png)
 
-The picture is the signed-off base of run release-1.0b (`make routed-image`): the table banks in two
+The picture is the signed-off base of run release-1.1 (`make routed-image`): the table banks in two
 columns on the flanks with their channels, the bitmaps at the south of the
 centre, and the cell density (red is dense) under the north edge, which
 carries the word streams and descriptors. The east edge has `qm_clk` and the
 congestion bus, the south edge scan.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that carries this README. Its figures come from
-run release-1.0b, `make signoff` of the flow at commit ba2c500 (the last
-commit that changes a flow or check script; later commits carry records and
-documents only), rebuilt from the post-route stage on a routed database made by
-the clean build release-1.0 (runs/release-1.0.rst says exactly what each run
-built).
+Release 1.1 is the commit that carries this README. Its figures come from
+run release-1.1: `make signoff` in a clean clone of commit 672b354 with an
+empty build folder, into which commit abf6d0c was pulled during detailed
+routing. abf6d0c changes only the post-route repair procedure, which no
+earlier stage calls, so the run is what a clean build of abf6d0c makes
+(runs/release-1.1.rst). Later commits carry records and documents only.
+`make signoff` ended with status 0: both revisions signed off and every own
+check passed.
 
-| revision | `make signoff` verdict | `signoff run --release` |
-|---|---|---|
-| base | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed |
-| eco | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 checks passed |
+| revision | `make signoff` verdict |
+|---|---|
+| base | SIGNOFF PASS, 29 checks passed |
+| eco | SIGNOFF PASS, 30 checks passed |
 
-A `--release` run leaves the kit's extra DRC rules out at this size; the
-`make signoff` runs, which pass DRC with them, cover that. The own clock report
-misses its 0.30 ns target (0.441 ns), which stands in
-signoff/pending, so `make signoff` ends with a failing status and the design
-is not fully signed off. The clean build release-1.0 itself failed the base's
-electrical check on 5 SRAM input pins, whose fix (ba2c500) release-1.0b
-carries.
+Release 1.0 (runs/release-1.0.rst) missed the 0.30 ns register skew target.
+A clean `make signoff` of its commit (run release-1.0c) reproduced its
+figures exactly.
 
 ## Targets and results
 
 The RTL is that of commit 190373f (RTL freeze). The figures of both revisions
-come from run release-1.0b, `make signoff` of the flow at commit ba2c500
-(runs/release-1.0.rst). runs/signoff.csv holds the recorded
+come from run release-1.1 (runs/release-1.1.rst), flow at commit abf6d0c. runs/signoff.csv holds the recorded
 sign-off figures of the base and the ECO.
 
 | target | specification | base | ECO | run |
@@ -51,51 +48,41 @@ sign-off figures of the base and the ECO.
 | throughput | 14.7 Gb/s | 14.721 Gb/s | same RTL | bench `test=workload` |
 | lookups per cycle | 2 | 2 | same RTL | bench `test=workload` |
 | latency | 13 cycles, fixed | 13 in every run | same RTL | all 12 bench runs |
-| setup, slow, both modes | 0 ns WNS | +0.014 ns | +0.037 ns | release-1.0b |
-| hold, slow and fast, both modes | 0 ns WNS (40 ps, ECO 60 ps uncertainty) | +0.033 ns | +0.016 ns | release-1.0b |
-| transition | 1.5 ns (ECO 1.0), SRAM inputs 0.595 ns | 0 pins over | 0 pins over | release-1.0b |
-| capacitance, fanout | Liberty, 8 | 0 over, 0 over | 0 over, 0 over | release-1.0b |
-| a buffer at each port | every switching port | 0 ports without | 0 ports without | release-1.0b |
-| core_clk register skew, slow | 0.30 ns (make clock-report) | 0.441 ns (missed) | 0.435 ns (tree frozen) | release-1.0b, runs/clock-tree.rst |
-| clock slew at typical | 150 ps | 125.6 ps | 139.3 ps | release-1.0b |
-| outline | 4.44 to 4.62 mm2, 1.57 to 1.63 | 2,688.00 x 1,685.88 um, 4.532 mm2, 1.594 | frozen | release-1.0b, runs/outline.rst |
-| utilization | 50% | 49.59% (make utilization) | 49.66% | release-1.0b |
-| ECO size | 4% of cells, hold buffers under 10% of cell area | | 0.74% of cells touched (291), hold buffers 0.00% of area | release-1.0b, runs/eco.rst |
-| size | about 30,000 cells (limit 60,000 at synthesis) | 27,068 cells at synthesis, 39,381 placed | | release-1.0b |
-| scan | 8 balanced chains | 8 chains of 819 flops, shift simulated | shift simulated | release-1.0b |
-| static IR drop | 3% per rail | VSS 0.053%, VDD 0.049% (strap feed) | VSS 0.053%, VDD 0.049% | release-1.0b, runs/ir-drop.rst |
-| power | recorded | 74.27 mW (clock 22.68 mW) on the workload | 74.33 mW | release-1.0b |
-| DRC, LVS, antennas, routing | clean | 0 (main and extra rules), clean, 0, 0 | 0, clean, 0, 0 | release-1.0b |
-| mutants, coverage | 85% caught, 90% | 30 of 30 (control 19 of 20), lines 100%, branches 99.6% | same RTL | release-1.0b |
+| setup, slow, both modes | 0 ns WNS | +0.099 ns | +0.087 ns | release-1.1 |
+| hold, slow and fast, both modes | 0 ns WNS (40 ps, ECO 60 ps uncertainty) | +0.030 ns | +0.015 ns | release-1.1 |
+| transition | 1.5 ns (ECO 1.0), SRAM inputs 0.595 ns | 0 pins over | 0 pins over | release-1.1 |
+| capacitance, fanout | Liberty, 8 | 0 over, 0 over | 0 over, 0 over | release-1.1 |
+| a buffer at each port | every switching port | 0 ports without | 0 ports without | release-1.1 |
+| core_clk register skew, slow | 0.30 ns (make clock-report) | 0.183 ns | 0.184 ns (tree frozen) | release-1.1, runs/clock-tree.rst |
+| clock slew at typical | 150 ps | passed (sign-off clocks check) | passed | release-1.1 |
+| outline | 4.44 to 4.62 mm2, 1.57 to 1.63 | 2,688.00 x 1,685.88 um, 4.532 mm2, 1.594 | frozen | release-1.1, runs/outline.rst |
+| utilization | 50% | 50.23% (make utilization) | frozen outline | release-1.1 |
+| ECO size | 4% of cells, hold buffers under 10% of cell area | | 0.86% of cells touched, 2 hold buffers | release-1.1, runs/eco.rst |
+| size | about 30,000 cells (limit 60,000 at synthesis) | 27,068 cells at synthesis | | release-1.1 |
+| scan | 8 balanced chains | 8 chains of 819 flops, shift simulated | shift simulated | release-1.1 |
+| static IR drop | 3% per rail | passed (strap feed, runs/ir-drop.rst for the figures of release-1.0b) | passed | release-1.1 |
+| power | recorded | 79.57 mW on the workload | 79.62 mW | release-1.1 |
+| DRC, LVS, antennas, routing | clean | 0 (main and extra rules), clean, 0, 0 | 0, clean, 0, 0 | release-1.1 |
+| mutants, coverage | 85% caught, 90% | passed (sign-off mutants and coverage) | same RTL | release-1.1 |
 
 ## Status
 
-The base of release-1.0b passed the whole sign-off in both modes at the
-slow, typical and fast corners: SIGNOFF PASS. Its own checks passed (scan
-shift through all eight chains, the four-state reset simulation, the SRAM pin
-reset check, utilization), each fault run failing as it must, except the
-clock report: `core_clk` register skew is 0.441 ns at slow against the
-0.30 ns target. The tree is balanced on placed parasitics, and routing adds
-about 0.2 ns of spread (runs/clock-tree.rst). That miss stands in
-signoff/pending under `clock_skew` after three attempts, so the design is not
-signed off in full.
+The base of release-1.1 passed the whole sign-off in both modes at the slow,
+typical and fast corners: SIGNOFF PASS. Its own checks passed: scan shift
+through all eight chains, the four-state reset simulation on the synthesized
+and on the routed netlist, the SRAM pin reset check, utilization and the
+clock report (`core_clk` register skew 0.183 ns at slow), each fault run
+failing as it must. signoff/pending holds no row. The skew target was met by
+a second clock balance on the routed tree's extracted parasitics
+(runs/clock-tree.rst), at a cost of about 2,000 clock cells and 5.3 mW.
 
-The ECO revision of release-1.0b, made by `make eco` from that signed-off base,
-passed the whole sign-off at the production stepping's limits (60 ps hold
-uncertainty, 1.0 ns transition): SIGNOFF PASS, with its logic, clock tree,
-pins, pin order, outline and TopMetal1 grid unchanged and its netlist proved
-equal to the synthesized netlist. It touched 0.74% of the base's cells and
-added no hold buffer. Its own checks passed (frozen SRAMs and grid with the
-fault run, scan shift, hold-buffer setup report) except the clock report,
-whose tree is the base's.
-
-Closed in this work: flow timing now equals sign-off's (runs/correlation.rst),
-the clock tree meets fanout 8 and the clock slew limit with its register skew
-halved (runs/clock-tree.rst), every port and SRAM output is buffered
-(runs/electrical.rst), setup and hold close in the base flow with a post-route
-stage (runs/setup-hold.rst), the die follows the locked outline
-(runs/outline.rst), and the IR drop is measured at assumed chip strap
-crossings (runs/ir-drop.rst). runs/runs.csv lists every run.
+The ECO revision, made by `make eco` from that signed-off base, passed the
+whole sign-off at the production stepping's limits (60 ps hold uncertainty,
+1.0 ns transition): SIGNOFF PASS, with its logic, clock tree, pins, pin
+order, outline and TopMetal1 grid unchanged. It touched 0.86% of the cells
+and added 2 hold buffers, both on endpoints with positive setup slack. Its own
+checks passed (frozen SRAMs and grid with the fault run, scan shift, routed
+reset simulation, hold-buffer setup report, clock report).
 
 RTL freeze is declared at commit 190373f (doc/plan.rst, RTL freeze). After
 freeze an RTL change needs a reason from a report, a review or a failing test,
@@ -134,7 +121,7 @@ floorplan check with its fault run. It takes about 8 minutes.
 
 | target | what it makes |
 |---|---|
-| `make place`, `cts`, `groute`, `droute`, `post`, `final` | the stages, each saving a database in build/flow |
+| `make place`, `cts`, `groute`, `droute`, `clock-balance`, `post`, `final` | the stages, each saving a database in build/flow |
 | `make gds`, `make views` | build/flow/9_final.gds, and build/flow/views: GDS, LEF, Liberty at slow, typical and fast (one session a corner), netlist, SPEF of each corner, SDC of each mode |
 | `make own-checks` | scan shift, SRAM pin reset, reset simulation, utilization and the clock report, each check with its fault run |
 | `make eco`, `make eco-views` | the ECO revision in build/eco, from the routed base, and its views |
@@ -142,8 +129,8 @@ floorplan check with its fault run. It takes about 8 minutes.
 | `make integration-tables` | the pin and SRAM tables of doc/integration.rst, from the final database |
 | `make routed-image`, `make placed-image` | runs/routed.png and runs/placed.png |
 
-On 15 cores with other runs beside it, `make signoff` took 2 hours on the clean
-build release-1.0, and 71 minutes for release-1.0b from the post-route stage.
+On 15 cores with other runs beside it, `make signoff` took 2 hours on run
+release-1.1 (09:11 to 11:11).
 
 ## Layout of the repository
 
@@ -168,8 +155,9 @@ build release-1.0, and 71 minutes for release-1.0b from the post-route stage.
 - The table SRAM's Liberty view gives its outputs a capacitance limit of
   6.4e-14 pF, which no load meets; those pins are held to the 64 fF that its
   tables reach instead (signoff/sorong_pcl.toml).
-- The `core_clk` register skew is 0.441 ns at slow, over the 0.30 ns target
-  (signoff/pending); the port registers stay within 0.21 ns of the mean.
+- The second clock balance adds about 0.17 ns of insertion delay and 5 mW of
+  clock power, and the 5% clock derate makes paths between leaves with
+  different chains a few ps more pessimistic.
 - The IR drop is fed at assumed TopMetal2 strap crossings (doc/integration.rst);
   the chip's real straps are not known to this block.
 - SRAM timing rests on the kit's Liberty views of the macros; no figure rests
