@@ -90,15 +90,23 @@ proc place_sram {inst lane x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-set bank_height 191.34
-set bank_width 784.48
+# Bank and bitmap sizes from their masters
+set srams [dict create]
+foreach inst [sram_instances] {
+    dict set srams [$inst getName] $inst
+}
+set bank_master [[dict get $srams u_lane0.u_bank0.u_sram] getMaster]
+set bank_width [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+set bitmap_master [[dict get $srams u_lane0.u_bitmap_fwd.u_sram] getMaster]
+set bitmap_height [microns [$bitmap_master getHeight]]
+
 set bank_y [dict create]
 dict set bank_y 3 [list $core_y0 MX]
 dict set bank_y 2 [list [expr {$core_y0 + $bank_height + $bank_channel}] R0]
 dict set bank_y 1 [list [expr {[lindex [dict get $bank_y 2] 0] + $bank_height + 2 * $halo}] MX]
 dict set bank_y 0 [list [expr {[lindex [dict get $bank_y 1] 0] + $bank_height + $bank_channel}] R0]
 
-set bitmap_height 136.97
 set bitmap_x [expr {$core_x0 + $bank_width + $corridor_gap}]
 set bitmap_y [dict create fwd [list $core_y0 MX] rev [list [expr {$core_y0 + $bitmap_height + $bitmap_channel}] R0]]
 
@@ -121,10 +129,6 @@ foreach inst [sram_instances] {
 proc inst_box {inst} {
     set box [$inst getBBox]
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set srams [dict create]
-foreach inst [sram_instances] {
-    dict set srams [$inst getName] $inst
 }
 set channel_pairs {}
 foreach lane {0 1} {

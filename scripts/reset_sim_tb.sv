@@ -170,9 +170,10 @@ module reset_sim_tb;
     end
   end
 
-  // Word generator. Each line port carries frames of three shapes: one word,
-  // two words with the FCS split 2 + 2 (in_fcs_next = 2), and three words.
-  // A port's continuation words wait in its own small queue.
+  // Word generator. Each line port carries frames of four shapes: one word,
+  // two words with the FCS split 2 + 2 (in_fcs_next = 2), three words, and a
+  // word with two starts. A port's continuation words wait in its own small
+  // queue.
   int seed = 1;
   logic [127:0] next_data [4][2];
   logic [15:0]  next_lane_valid [4][2];
@@ -181,6 +182,7 @@ module reset_sim_tb;
   logic [1:0]   next_fcs [4][2];
   int           waiting [4];
   int           queued [4];
+  int           two_start_words = 0;
   bit           table_ready = 1'b0;
   bit           cisco_port3 = 1'b0;
   logic [9:0]   circuit_dlci [4];
@@ -210,11 +212,21 @@ module reset_sim_tb;
     end
   endtask
 
+  // A later word of the frame on port p, bytes in lanes 0 to last
+  task automatic queue_word(input int p, input int slot, input int last, input logic [15:0] eof);
+    next_data[p][slot] = '0;
+    next_lane_valid[p][slot] = '0;
+    put_bytes(next_data[p][slot], next_lane_valid[p][slot], 0, last);
+    next_sof[p][slot] = '0;
+    next_eof[p][slot] = eof;
+    next_fcs[p][slot] = 2'd0;
+  endtask
+
   task automatic start_frame(input int p);
     logic [31:0] head;
     int shape;
     head = header(p);
-    shape = pick(3);
+    shape = pick(4);
     in_valid = 1'b1;
     in_port = 3'(p);
     in_data = '0;
@@ -222,24 +234,31 @@ module reset_sim_tb;
     in_sof = '0;
     in_eof = '0;
     in_fcs_next = 2'd0;
-    if (shape == 2) begin
+    if (shape == 3) begin
+      // Lanes 0 to 7, a flag lane, then a second frame from lane 9 that ends in
+      // lanes 0 to 3 of the next word. Its address completes second in the
+      // word, so it is looked up in lookup lane 1, whose banks nothing else reads.
+      put_bytes(in_data, in_lane_valid, 4, 7);
+      in_data[0 +: 32] = head;
+      in_lane_valid[3:0] = 4'hF;
+      in_sof[0] = 1'b1;
+      in_eof[7] = 1'b1;
+      put_bytes(in_data, in_lane_valid, 13, 15);
+      in_data[72 +: 32] = header(p);
+      in_lane_valid[12:9] = 4'hF;
+      in_sof[9] = 1'b1;
+      queue_word(p, 0, 3, 16'h0008);
+      waiting[p] = 1;
+      queued[p] = 1;
+      two_start_words++;
+    end else if (shape == 2) begin
       // lanes 8 to 15, then a full word, then lanes 0 to 5
       put_bytes(in_data, in_lane_valid, 12, 15);
       in_data[64 +: 32] = head;
       in_lane_valid[11:8] = 4'hF;
       in_sof[8] = 1'b1;
-      next_data[p][0] = '0;
-      next_lane_valid[p][0] = '0;
-      put_bytes(next_data[p][0], next_lane_valid[p][0], 0, 15);
-      next_sof[p][0] = '0;
-      next_eof[p][0] = '0;
-      next_fcs[p][0] = 2'd0;
-      next_data[p][1] = '0;
-      next_lane_valid[p][1] = '0;
-      put_bytes(next_data[p][1], next_lane_valid[p][1], 0, 5);
-      next_sof[p][1] = '0;
-      next_eof[p][1] = 16'h0020;
-      next_fcs[p][1] = 2'd0;
+      queue_word(p, 0, 15, '0);
+      queue_word(p, 1, 5, 16'h0020);
       waiting[p] = 2;
       queued[p] = 2;
     end else if (shape == 1) begin
@@ -249,12 +268,7 @@ module reset_sim_tb;
       in_lane_valid[4:1] = 4'hF;
       in_sof[1] = 1'b1;
       in_fcs_next = 2'd2;
-      next_data[p][0] = '0;
-      next_lane_valid[p][0] = '0;
-      put_bytes(next_data[p][0], next_lane_valid[p][0], 0, 1);
-      next_sof[p][0] = '0;
-      next_eof[p][0] = 16'h0002;
-      next_fcs[p][0] = 2'd0;
+      queue_word(p, 0, 1, 16'h0002);
       waiting[p] = 1;
       queued[p] = 1;
     end else begin
@@ -399,6 +413,21 @@ module reset_sim_tb;
     end
   end
 
+  // Table read registers, two bits of each by their netlist names. They have
+  // no reset and load only when their own bank is read.
+  localparam int READ_REGISTERS = 8;
+  wire [1:0] read_register_bits [READ_REGISTERS];
+  int        unread_registers = 0;
+
+  assign read_register_bits[0] = {dut.\u_lane0.entry0_q[63] , dut.\u_lane0.entry0_q[0] };
+  assign read_register_bits[1] = {dut.\u_lane0.entry1_q[63] , dut.\u_lane0.entry1_q[0] };
+  assign read_register_bits[2] = {dut.\u_lane0.entry2_q[63] , dut.\u_lane0.entry2_q[0] };
+  assign read_register_bits[3] = {dut.\u_lane0.entry3_q[63] , dut.\u_lane0.entry3_q[0] };
+  assign read_register_bits[4] = {dut.\u_lane1.entry0_q[63] , dut.\u_lane1.entry0_q[0] };
+  assign read_register_bits[5] = {dut.\u_lane1.entry1_q[63] , dut.\u_lane1.entry1_q[0] };
+  assign read_register_bits[6] = {dut.\u_lane1.entry2_q[63] , dut.\u_lane1.entry2_q[0] };
+  assign read_register_bits[7] = {dut.\u_lane1.entry3_q[63] , dut.\u_lane1.entry3_q[0] };
+
   task automatic run_cycles(input int count);
     repeat (count) begin
       @(posedge core_clk);
@@ -459,8 +488,8 @@ module reset_sim_tb;
     run_cycles(500);
 
     checking = 1'b0;
-    $display("reset-sim: %0d cycles checked, %0d words in (%0d host), %0d words out, %0d descriptors (%0d hits), %0d congestion updates",
-             checked_cycles, words, host_words, out_words, descriptors, hits, updates);
+    $display("reset-sim: %0d cycles checked, %0d words in (%0d host, %0d with two starts), %0d words out, %0d descriptors (%0d hits), %0d congestion updates",
+             checked_cycles, words, host_words, two_start_words, out_words, descriptors, hits, updates);
     for (int i = 0; i < OUTPUTS; i++) begin
       if (unknown_count[i] != 0) begin
         $display("reset-sim: %0s output %0s unknown in %0d cycles, first at %0.1f ns",
@@ -472,11 +501,22 @@ module reset_sim_tb;
       $display("reset-sim: FAIL, %0d outputs unknown after reset", failures);
       $fatal(1);
     end
+    for (int r = 0; r < READ_REGISTERS; r++) begin
+      if ($isunknown(read_register_bits[r])) begin
+        $display("reset-sim: lookup lane %0d bank %0d read register unknown at the end", r / 4, r % 4);
+        unread_registers++;
+      end
+    end
+    if (unread_registers != 0) begin
+      $display("reset-sim: FAIL, %0d table read registers never loaded", unread_registers);
+      $fatal(1);
+    end
     if (out_words == 0 || descriptors == 0 || hits == 0 || updates == 0) begin
       $display("reset-sim: FAIL, the traffic did not reach the outputs");
       $fatal(1);
     end
-    $display("reset-sim: passed, no unknown control or data output in %0d cycles", checked_cycles);
+    $display("reset-sim: passed, no unknown control or data output in %0d cycles, every table read register loaded",
+             checked_cycles);
     $finish;
   end
 
