@@ -180,13 +180,17 @@ The block has full scan on eight chains of 819 flops, with two lockup latches
 where a chain passes from one clock to the other. The chains are stitched in
 the layout, so ``scan_out`` is tied low in the RTL and only the netlist shows
 them. To shift, the tester drives ``core_clk`` and ``qm_clk`` in phase at
-25 MHz (40 ns), holds ``scan_en``, ``test_mode`` and both resets at 1, and has
-30% of the period at each end for the pins. While ``test_mode`` is 1 the reset
-pins reach the flops directly, bypassing the synchronizers, so the tester
-controls the resets. ``scan_en`` also disables the SRAMs and turns on every
-clock gate. The block has the modes ``func`` and ``shift`` only, and capture
-has no timing mode of its own. In operation the chip ties ``scan_en`` and
-``test_mode`` to 0.
+25 MHz (40 ns) and holds ``test_mode`` and both resets at 1. It changes its
+inputs between 0 and 12 ns (30% of the period) after a clock edge and samples
+the outputs 12 ns before the next edge, both counted from the mean register
+clock arrival. While ``test_mode`` is 1 the reset pins reach the flops
+directly, bypassing the synchronizers, so the tester controls the resets.
+``scan_en`` also disables the SRAMs and turns on every clock gate. It is timed
+in the shift mode with the same budget as the other tester inputs, so its tree
+must settle at every scan flop, clock gate and SRAM enable within the 28 ns
+left after the tester's change, from the last shift edge to capture and back.
+The block has the modes ``func`` and ``shift`` only, and capture has no timing
+mode of its own. In operation the chip ties ``scan_en`` and ``test_mode`` to 0.
 
 What the neighbouring blocks must do
 ------------------------------------
