@@ -21,6 +21,7 @@ OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/common.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan scan pdn global place cts groute droute clock-balance post final gds views signoff own-checks eco-size clock-report eco signoff-eco \
+	clock-report-fault clock-cells clock-cells-fault clock-power clock-power-fault \
 	signoff-base eco-views eco-own-checks eco-hold-report utilization utilization-fault \
 	ci ci-flow ci-signoff early check-floorplan check-floorplan-fault placed-image routed-image clean-flow
 
@@ -62,7 +63,7 @@ $(BUILD)/5_global.odb: flow/global_place.tcl flow/scan_chains.tcl $(FLOW_COMMON)
 $(BUILD)/6_placed.odb: flow/detail_place.tcl $(FLOW_COMMON) $(BUILD)/5_global.odb
 	$(OPENROAD) -log $(BUILD)/logs/6_placed.log flow/detail_place.tcl > /dev/null
 
-$(BUILD)/7_cts.odb: flow/cts.tcl flow/clock_finish.tcl $(FLOW_COMMON) $(BUILD)/6_placed.odb
+$(BUILD)/7_cts.odb: flow/cts.tcl flow/clock_build.tcl $(FLOW_COMMON) $(BUILD)/6_placed.odb
 	$(OPENROAD) -log $(BUILD)/logs/7_cts.log flow/cts.tcl > /dev/null
 
 $(BUILD)/8_groute.odb: flow/global_route.tcl $(FLOW_COMMON) $(BUILD)/7_cts.odb
@@ -74,8 +75,8 @@ $(BUILD)/9_droute.odb: flow/detail_route.tcl $(FLOW_COMMON) $(BUILD)/8_groute.od
 $(BUILD)/9_droute_slow.spef: flow/extract.tcl $(FLOW_COMMON) $(BUILD)/9_droute.odb
 	STAGE=9_droute $(OPENROAD) -log $(BUILD)/logs/9_droute_extract.log flow/extract.tcl > /dev/null
 
-$(BUILD)/9_clock.odb: flow/clock_rebalance.tcl flow/clock_finish.tcl flow/incremental.tcl $(FLOW_COMMON) $(BUILD)/9_droute_slow.spef
-	$(OPENROAD) -log $(BUILD)/logs/9_clock.log flow/clock_rebalance.tcl > /dev/null
+$(BUILD)/9_clock.odb: flow/clock_trim.tcl flow/clock_build.tcl flow/incremental.tcl $(FLOW_COMMON) $(BUILD)/9_droute_slow.spef
+	$(OPENROAD) -log $(BUILD)/logs/9_clock.log flow/clock_trim.tcl > /dev/null
 
 $(BUILD)/9_clock_slow.spef: flow/extract.tcl $(FLOW_COMMON) $(BUILD)/9_clock.odb
 	STAGE=9_clock $(OPENROAD) -log $(BUILD)/logs/9_clock_extract.log flow/extract.tcl > /dev/null
@@ -135,16 +136,97 @@ eco-size: flow/eco_size.tcl $(BUILD)/9_final.odb
 	$(OPENROAD) -log $(BUILD)/logs/eco_size.log flow/eco_size.tcl > /dev/null
 	cat $(BUILD)/reports/eco_size.txt
 
-# Clock arrival and register skew per clock, mode and corner, on the final parasitics
+# Clock arrival, register skew and insertion delay per clock, mode and corner,
+# on the final parasitics
 CLOCK_BUILD ?= $(BUILD)
+CLOCK_REPORTS ?= $(CLOCK_BUILD)/reports
+CLOCK_LOGS ?= $(CLOCK_BUILD)/logs
 CLOCK_SDC_PREFIX ?=
+CLOCK_SKEW_LIMIT ?= 0.30
+CLOCK_INSERTION_LIMIT ?= 2.5
 clock-report: flow/clock_report.tcl
 	@test -f $(CLOCK_BUILD)/9_final.odb || { echo "clock-report: FAIL, no database $(CLOCK_BUILD)/9_final.odb"; exit 1; }
+	@mkdir -p $(CLOCK_LOGS)
 	status=0; for mode in func shift; do for corner in slow fast; do \
+		rm -f $(CLOCK_REPORTS)/clocks_$${mode}_$$corner.txt; \
 		BUILD=$(CLOCK_BUILD) MODE=$$mode FLOW_CORNERS=$$corner CLOCK_SDC=constraints/$(CLOCK_SDC_PREFIX)$$mode.sdc \
-			$(OPENROAD) -log $(CLOCK_BUILD)/logs/clocks_$${mode}_$$corner.log flow/clock_report.tcl > /dev/null || status=1; \
-		grep -h "^register\|^clock-report" $(CLOCK_BUILD)/reports/clocks_$${mode}_$$corner.txt || status=1; \
+			CLOCK_REPORTS=$(CLOCK_REPORTS) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+			$(OPENROAD) -log $(CLOCK_LOGS)/clocks_$${mode}_$$corner.log flow/clock_report.tcl > /dev/null || status=1; \
+		grep -h "^register\|^clock-report" $(CLOCK_REPORTS)/clocks_$${mode}_$$corner.txt || status=1; \
 	done; done; exit $$status
+
+# The report must fail on limits that no tree meets, on skew at fast and on
+# insertion delay at slow
+CLOCK_REPORT_FAULT = BUILD=$(CLOCK_BUILD) MODE=func CLOCK_SDC=constraints/$(CLOCK_SDC_PREFIX)func.sdc \
+	CLOCK_REPORTS=$(CLOCK_REPORTS)/fault CLOCK_SKEW_LIMIT=0.01 CLOCK_INSERTION_LIMIT=0.5
+clock-report-fault: flow/clock_report.tcl
+	@mkdir -p $(CLOCK_LOGS)
+	rm -f $(CLOCK_REPORTS)/fault/clocks_func_*.txt
+	! $(CLOCK_REPORT_FAULT) FLOW_CORNERS=slow $(OPENROAD) -log $(CLOCK_LOGS)/clocks_fault_slow.log flow/clock_report.tcl > /dev/null
+	! $(CLOCK_REPORT_FAULT) FLOW_CORNERS=fast $(OPENROAD) -log $(CLOCK_LOGS)/clocks_fault_fast.log flow/clock_report.tcl > /dev/null
+	grep -h '^clock-report: FAIL' $(CLOCK_REPORTS)/fault/clocks_func_slow.txt $(CLOCK_REPORTS)/fault/clocks_func_fast.txt
+	grep -q '^clock-report: FAIL, core_clk mean register insertion delay .* at slow' $(CLOCK_REPORTS)/fault/clocks_func_slow.txt
+	grep -q '^clock-report: FAIL, core_clk register skew .* at fast' $(CLOCK_REPORTS)/fault/clocks_func_fast.txt
+	@echo "clock-report-fault: the report failed on 0.01 ns of skew and 0.5 ns of insertion delay, as it must"
+
+# Clock cells by master and clock net fanout, traced from the clock ports.
+# The cell list is kept for the power report.
+CLOCK_CELL_LIMIT ?= 1500
+clock-cells: flow/clock_cells.tcl
+	@test -f $(CLOCK_BUILD)/9_final.odb || { echo "clock-cells: FAIL, no database $(CLOCK_BUILD)/9_final.odb"; exit 1; }
+	@mkdir -p $(CLOCK_LOGS)
+	rm -f $(CLOCK_REPORTS)/clock_cells.txt $(CLOCK_REPORTS)/clock_cells.tsv
+	CLOCK_DATABASE=$(CLOCK_BUILD)/9_final.odb CLOCK_REPORTS=$(CLOCK_REPORTS) CLOCK_CELL_LIMIT=$(CLOCK_CELL_LIMIT) \
+		$(OPENROAD) -log $(CLOCK_LOGS)/clock_cells.log flow/clock_cells.tcl > /dev/null; \
+		status=$$?; grep '^clock' $(CLOCK_REPORTS)/clock_cells.txt || status=1; exit $$status
+
+# The check must fail on a copy of the database with a delay cell and a
+# size-2 buffer ahead of nine registers and one data pin, and a 10 cell limit
+clock-cells-fault: flow/clock_cells.tcl
+	@mkdir -p $(CLOCK_LOGS) $(CLOCK_REPORTS)/fault
+	rm -f $(CLOCK_REPORTS)/fault/9_final.odb $(CLOCK_REPORTS)/fault/clock_cells.txt
+	CLOCK_DATABASE=$(CLOCK_BUILD)/9_final.odb CLOCK_FAULT_DATABASE=$(CLOCK_REPORTS)/fault/9_final.odb \
+		$(OPENROAD) -log $(CLOCK_LOGS)/clock_cells_fault_copy.log flow/clock_cells.tcl > /dev/null
+	! CLOCK_DATABASE=$(CLOCK_REPORTS)/fault/9_final.odb CLOCK_REPORTS=$(CLOCK_REPORTS)/fault CLOCK_CELL_LIMIT=10 \
+		$(OPENROAD) -log $(CLOCK_LOGS)/clock_cells_fault.log flow/clock_cells.tcl > /dev/null
+	rm $(CLOCK_REPORTS)/fault/9_final.odb
+	grep '^clock-cells: FAIL' $(CLOCK_REPORTS)/fault/clock_cells.txt
+	grep -q '^clock-cells: FAIL, .* over 10$$' $(CLOCK_REPORTS)/fault/clock_cells.txt
+	grep -q '^cell fault_delay sg13g2_dlygate4sd3_1$$' $(CLOCK_REPORTS)/fault/clock_cells.txt
+	grep -q '^cell fault_buffer sg13g2_buf_2$$' $(CLOCK_REPORTS)/fault/clock_cells.txt
+	grep -q '^fanout 10 fault_buffer_net$$' $(CLOCK_REPORTS)/fault/clock_cells.txt
+	grep -q '^load .*/D .* on fault_buffer_net$$' $(CLOCK_REPORTS)/fault/clock_cells.txt
+	@echo "clock-cells-fault: the check failed on every rule, as it must"
+
+# Clock network power from the per-instance table of a finished sign-off
+# run, against the cell list of the same database
+CLOCK_VARIANT ?= base
+CLOCK_POWER_TABLE ?= build/signoff/$(TOP)-$(CLOCK_VARIANT)/power/instances.tsv
+CLOCK_POWER_LIMIT ?= 16
+clock-power: scripts/clock_power.py
+	@test $(CLOCK_REPORTS)/clock_cells.tsv -nt $(CLOCK_BUILD)/9_final.odb || \
+		{ echo "clock-power: FAIL, no clock cell list newer than $(CLOCK_BUILD)/9_final.odb"; exit 1; }
+	python3 scripts/clock_power.py $(CLOCK_REPORTS)/clock_cells.tsv $(CLOCK_POWER_TABLE) \
+		$(if $(CLOCK_POWER_LIMIT),--limit $(CLOCK_POWER_LIMIT)) > $(CLOCK_REPORTS)/clock_power.txt; \
+		status=$$?; cat $(CLOCK_REPORTS)/clock_power.txt; exit $$status
+
+# The report must fail on a copy of the table without the first clock cell,
+# and on a 1 mW limit
+clock-power-fault: scripts/clock_power.py
+	@mkdir -p $(CLOCK_REPORTS)/fault
+	awk -F'\t' 'NR == 2 { gsub(/\\/, "", $$1); print $$1 }' $(CLOCK_REPORTS)/clock_cells.tsv > $(CLOCK_REPORTS)/fault/power_cell
+	test -s $(CLOCK_REPORTS)/fault/power_cell
+	awk -F'\t' -v cell="$$(cat $(CLOCK_REPORTS)/fault/power_cell)" '$$1 != cell' $(CLOCK_POWER_TABLE) \
+		> $(CLOCK_REPORTS)/fault/instances.tsv
+	! python3 scripts/clock_power.py $(CLOCK_REPORTS)/clock_cells.tsv $(CLOCK_REPORTS)/fault/instances.tsv \
+		> $(CLOCK_REPORTS)/fault/clock_power.txt
+	! python3 scripts/clock_power.py $(CLOCK_REPORTS)/clock_cells.tsv $(CLOCK_POWER_TABLE) --limit 1 \
+		>> $(CLOCK_REPORTS)/fault/clock_power.txt
+	grep '^clock-power: FAIL' $(CLOCK_REPORTS)/fault/clock_power.txt
+	grep -qF "1 clock cells not in the power table: $$(cat $(CLOCK_REPORTS)/fault/power_cell)" $(CLOCK_REPORTS)/fault/clock_power.txt
+	grep -q '^clock-power: FAIL, clock network .* mW, over 1 mW' $(CLOCK_REPORTS)/fault/clock_power.txt
+	rm $(CLOCK_REPORTS)/fault/instances.tsv
+	@echo "clock-power-fault: the report failed on the missing clock cell and on the 1 mW limit, as it must"
 
 # ECO on the routed base: the production stepping's margins, on the base's
 # own extracted parasitics. Its database, netlist, DEF and SPEFs take the
@@ -185,11 +267,15 @@ eco-own-checks: eco
 	status=0; $(MAKE) eco-frozen eco-frozen-fault eco-hold-report || status=1; \
 	$(MAKE) scan-shift NETLIST=$(ECO_BUILD)/9_final.v CHECKS=build/checks/eco-scan || status=1; \
 	$(MAKE) reset-sim-routed RESET_SIM_ROUTED_NETLIST=$(ECO_BUILD)/9_final.v CHECKS=build/checks/eco-reset || status=1; \
-	$(MAKE) clock-report CLOCK_BUILD=$(ECO_BUILD) CLOCK_SDC_PREFIX=eco_ || status=1; exit $$status
+	$(MAKE) clock-report CLOCK_BUILD=$(ECO_BUILD) CLOCK_SDC_PREFIX=eco_ || status=1; \
+	$(MAKE) -k clock-report-fault clock-cells clock-cells-fault CLOCK_BUILD=$(ECO_BUILD) CLOCK_SDC_PREFIX=eco_ || status=1; \
+	exit $$status
 
 signoff-eco: eco eco-views
 	status=0; $(MAKE) eco-own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS) || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k clock-power clock-power-fault CLOCK_BUILD=$(ECO_BUILD) CLOCK_VARIANT=eco CLOCK_POWER_LIMIT= || status=1; \
+	exit $$status
 
 # The project's own checks, then the whole sign-off of each revision in both
 # modes at every corner. The base is judged before the ECO starts from it.
@@ -198,11 +284,13 @@ include scripts/eco_checks.mk
 include scripts/integration.mk
 
 own-checks: scan-shift scan-shift-fault sram-pin-reset sram-pin-reset-fault reset-sim reset-sim-fault \
-	reset-sim-routed reset-sim-routed-fault utilization utilization-fault clock-report
+	reset-sim-routed reset-sim-routed-fault utilization utilization-fault clock-report clock-report-fault \
+	clock-cells clock-cells-fault
 
 signoff-base: gds views
 	status=0; $(MAKE) -k own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=base $(SIGNOFF_FLAGS) || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -D variant=base $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k clock-power clock-power-fault || status=1; exit $$status
 
 # The whole runs write their figures to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record -j 8

@@ -297,6 +297,36 @@ The bitmap macros are the other meeting point (see Bitmap collisions).
 Resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain.
 
+Clock tree
+~~~~~~~~~~
+
+The ``core_clk`` tree is built from the placement so that every register
+sits behind the same stages below a trunk entry: a clock gate (a size-4
+buffer for the free registers), a branch buffer and a leaf buffer that
+drives at most eight registers. A gated branch is cut into local parts of at
+most 64 registers within a 500 um box, and each further part gets its own
+copy of the clock gate, with the same enable, test enable and clock. The
+trunk is a quadtree over the entries, driven from a size-16 buffer at the
+north pin. Each node sits at the centre of its box and drives the centres of
+its four quarters, so sibling wires have one length. The remaining spread is
+trimmed by the size of the leaves, branch buffers and taps (4, 8 or 16),
+first on placed and again on routed parasitics. No delay cell and no
+buffer under size 4 is used in the tree. The SRAM clock pins are entered
+through two buffers, which puts them one leaf stage ahead of the registers,
+because their reads bind and their address paths have slack. ``qm_clk``,
+with one branch of 44 registers and four bitmap ports, takes the tree
+builder of the flow.
+
+==========================================  ==========================
+clock target (``core_clk``)                 bound
+==========================================  ==========================
+cells on the clock nets (buffers only)      at most 1,500, fanout 8
+register skew, slow and fast                at most 0.30 ns
+mean register insertion delay, slow         at most 2.5 ns
+clock network power on the workload         at most 16 mW
+block power on the workload                 at most 69 mW
+==========================================  ==========================
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 

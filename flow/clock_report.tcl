@@ -10,8 +10,10 @@ read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $build/9_final_$corner.spef
 
-# The specification's bound on core_clk register skew at slow
-set skew_limit 0.30
+set reports $::env(CLOCK_REPORTS)
+file mkdir $reports
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 
 set report [open $reports/clocks_${mode}_$corner.txt w]
 set failed 0
@@ -41,8 +43,15 @@ foreach clock {core_clk qm_clk} {
         lassign $sram name arrival
         puts $report [format "sram %s %s %s: %.3f ns, %+.3f ns from the register mean" $mode $corner $name $arrival [expr {$arrival - $mean}]]
     }
-    if {$clock eq "core_clk" && $corner eq "slow" && $spread > $skew_limit} {
-        puts $report [format "clock-report: FAIL, core_clk register skew %.3f ns at slow in %s, over %.2f ns" $spread $mode $skew_limit]
+    if {$clock ne "core_clk"} {
+        continue
+    }
+    if {$spread > $skew_limit} {
+        puts $report [format "clock-report: FAIL, core_clk register skew %.3f ns at %s in %s, over %.2f ns" $spread $corner $mode $skew_limit]
+        set failed 1
+    }
+    if {$corner eq "slow" && $mean > $insertion_limit} {
+        puts $report [format "clock-report: FAIL, core_clk mean register insertion delay %.3f ns at slow in %s, over %.2f ns" $mean $mode $insertion_limit]
         set failed 1
     }
 }

@@ -5,43 +5,39 @@ open_stage 6_placed
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Clock trees
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
-# eight sinks. The builder gives the topology, and our own steps below give
-# the root buffer, the fanout limit, the leaf sizes and the latency balance.
+# Below the trunk every register sits behind the same stages: a clock gate
+# (or a buffer in its place), a branch buffer and a leaf of at most eight
+# registers. The trunk of core_clk is a quadtree from the north pin, and
+# qm_clk, with one branch and its four SRAMs, takes the tree builder.
+source flow/clock_build.tcl
 repair_clock_inverters
-clock_tree_synthesis \
+build_clock_branches core_clk
+build_clock_branches qm_clk
+detailed_placement
+
+set trunk_levels 4
+set trunk_step 550
+set trunk_node_cells {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8}
+set trunk_tap_cell sg13g2_buf_8
+build_clock_trunk core_clk
+clock_tree_synthesis -clk_nets qm_clk \
     -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 200 \
-    -repair_clock_nets
+    -distance_between_buffers 400 \
+    -dont_use_dummy_load
 set_propagated_clock [all_clocks]
-
-# Root buffers at the pins, fanout and leaf sizes
-source flow/clock_finish.tcl
-buffer_clock_root core_clk
 buffer_clock_root qm_clk
-split_clock_fanout
-estimate_parasitics -placement
-size_clock_leaves
 
-# Latency balance at slow. The gated branches come out of the builder up to
-# 0.7 ns apart, because it balances them on its own delay estimate. The SRAM
-# clock pins are aimed 0.3 ns ahead of the registers: their reads bind and
-# their address paths have over 4 ns to spare.
-set sram_lead 0.3
+# Trim by sizing
 report_clock_spread core_clk
-foreach clock {core_clk qm_clk} {
-    set target [balance_clock $clock 0 0.05]
-    balance_clock $clock 1 0.08 $target
-}
-estimate_parasitics -placement
+trim_clock_rounds core_clk 0.025 1 {node tap branch leaf} 4
 detailed_placement
 estimate_parasitics -placement
 report_clock_spread core_clk
 report_clock_spread qm_clk
+report_clock_cells
 
 # Port budgets now follow the tree
 set ::clock_tree_built 1

@@ -46,6 +46,7 @@ if {$role eq "eco"} {
     puts $report [format "%-28s %-60s %10s %10s" buffer endpoint "setup base" "setup eco"]
     set worse 0
     set added 0
+    set classes [dict create]
     foreach row $rows {
         lassign $row cell end after
 
@@ -59,6 +60,37 @@ if {$role eq "eco"} {
         if {$after < 0} {
             incr worse
         }
+
+        # Endpoint kinds of the plan: north pin registers, scan data inputs,
+        # SRAM inputs and the rest
+        set pin [get_pins $end]
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match RM_IHPSG13_* $master]} {
+            set class "SRAM inputs"
+        } elseif {[get_property $pin lib_pin_name] eq "SCD"} {
+            set class "scan data inputs (SCD)"
+        } elseif {[string match s0_* [get_full_name $pin]]} {
+            set class "input pin registers (s0_)"
+        } else {
+            set class "other pins"
+        }
+        dict lappend classes $class [list $before $after]
+    }
+    puts $report ""
+    puts $report [format "%-28s %7s %18s %18s" kind buffers "least setup, ECO" "largest setup cost"]
+    dict for {class slacks} $classes {
+        set least ""
+        set cost 0.0
+        foreach pair $slacks {
+            lassign $pair before after
+            if {$least eq "" || $after < $least} {
+                set least $after
+            }
+            if {$before - $after > $cost} {
+                set cost [expr {$before - $after}]
+            }
+        }
+        puts $report [format "%-28s %7d %15.3f ns %15.3f ns" $class [llength $slacks] $least $cost]
     }
     puts $report "eco-hold-report: $added hold buffers added by the ECO, $worse of their endpoints with negative setup slack at slow"
     close $report

@@ -14,6 +14,15 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+# A routed stage with its extracted parasitics at every corner
+proc open_routed {stage} {
+    open_stage $stage 1
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    foreach corner $::corners {
+        read_spef -corner $corner $::build/${stage}_$corner.spef
+    }
+}
+
 proc snapshot_routed {} {
     set block [ord::get_db_block]
     set ::before_nets [dict create]

@@ -11,3 +11,8 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Release 1.2: block power on the workload, after the clock tree was rebuilt
+[[goal]]
+figure = "power_mw"
+max = 69
