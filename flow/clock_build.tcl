@@ -570,3 +570,33 @@ proc trim_clock_rounds {root tolerance estimate levels rounds} {
     }
     puts [format "clock trim %s: kept the sizes of a spread of %.3f ns" $root $best]
 }
+
+# Clock pin edges. Sign-off holds clock pins to 150 ps at typical, which is
+# about 250 ps at slow. A tree buffer whose loads see an edge over the limit
+# at slow takes the next size up, after the trim, which may have made it
+# smaller.
+proc repair_clock_edges {limit estimate} {
+    for {set round 0} {$round < 3} {incr round} {
+        set resized 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^clk(trunk|g|leaf|free|sram)_} [$inst getName]]} {
+                continue
+            }
+            set edge 0.0
+            foreach term [clock_loads [[$inst findITerm X] getNet]] {
+                set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+                set edge [expr {max($edge, [get_property $pin slew_max])}]
+            }
+            if {$edge > $limit} {
+                incr resized [resize_step $inst 1]
+            }
+        }
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
+        puts "clock edges: $resized buffers made larger for edges over $limit ns"
+        if {!$resized} {
+            break
+        }
+    }
+}

@@ -33,6 +33,7 @@ buffer_clock_root qm_clk
 # Trim by sizing
 report_clock_spread core_clk
 trim_clock_rounds core_clk 0.025 1 {node tap branch leaf} 4
+repair_clock_edges 0.2 1
 detailed_placement
 estimate_parasitics -placement
 report_clock_spread core_clk
