@@ -21,6 +21,9 @@ proc endpoint_of {pin} {
     set net [get_nets -of_objects $pin]
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $load]
+        if {[get_property $cell ref_name] eq "sg13g2_antennanp"} {
+            continue
+        }
         if {[string match sg13g2_buf_* [get_property $cell ref_name]] || [string match sg13g2_dlygate* [get_property $cell ref_name]]} {
             return [endpoint_of [get_pins [get_full_name $cell]/X]]
         }
@@ -83,6 +86,10 @@ if {$role eq "eco"} {
         set cost 0.0
         foreach pair $slacks {
             lassign $pair before after
+            if {![string is double -strict $before] || ![string is double -strict $after]
+                || [catch {expr {$before - $after}}]} {
+                continue
+            }
             if {$least eq "" || $after < $least} {
                 set least $after
             }
@@ -90,7 +97,11 @@ if {$role eq "eco"} {
                 set cost [expr {$before - $after}]
             }
         }
-        puts $report [format "%-28s %7d %15.3f ns %15.3f ns" $class [llength $slacks] $least $cost]
+        if {$least eq ""} {
+            puts $report [format "%-28s %7d %18s %18s" $class [llength $slacks] unconstrained -]
+        } else {
+            puts $report [format "%-28s %7d %15.3f ns %15.3f ns" $class [llength $slacks] $least $cost]
+        }
     }
     puts $report "eco-hold-report: $added hold buffers added by the ECO, $worse of their endpoints with negative setup slack at slow"
     close $report
