@@ -128,18 +128,27 @@ delay and the word and descriptor outputs 4.35 ns of output delay against
 minimum delay is 0, with a ``sg13g2_buf_2`` driving each input and 15 fF on
 each output. The chip must therefore balance the clocks of its neighbouring
 registers against the block's insertion delay, which the Liberty views give.
-In the routed base the ``core_clk`` registers are reached 2.53 to 2.97 ns
-after the pin at slow (2.77 ns mean) and 1.13 to 1.30 ns at fast, and the
-``qm_clk`` registers 1.12 to 1.15 ns at slow and 0.50 to 0.51 ns at fast
-(``make clock-report``, run release-1.0b). Sign-off's mean arrival, which the
-port budgets count from, is 2.638 ns at slow, 1.687 ns at typical and
-1.159 ns at fast for ``core_clk``. The ECO leaves the clock tree alone, so
-both revisions have the same figures. These figures are from release 1.0. After the
-second clock balance of release 1.1 the ``core_clk`` registers are reached
-2.86 to 3.05 ns after the pin at slow (2.94 ns mean) and 1.25 to 1.35 ns at
-fast, and the SRAM clock pins 0.27 to 0.36 ns before that mean at slow; the
-views of a release 1.1 build carry its own latencies. Every switching port meets one
-``sg13g2_buf_4`` at its pin, and each clock pin meets one ``sg13g2_buf_16``.
+
+The ``core_clk`` tree is a quadtree trunk from a ``sg13g2_buf_16`` at the
+north pin. Below the trunk every register sits behind a clock gate (or a
+size-4 buffer where it has none), a branch buffer and a leaf buffer of at most
+eight registers, with no delay cells, and the SRAM clock pins are one leaf
+stage ahead of the registers. In the routed base of release-1.2 the
+``core_clk`` registers are reached 1.958 to 2.207 ns after the pin at slow
+(2.109 ns mean) and 0.841 to 0.992 ns at fast (0.923 ns mean), and the SRAM
+clock pins 0.21 to 0.47 ns before their clock's mean at slow and 0.03 to
+0.20 ns before it at fast. The ``qm_clk`` registers are reached 1.043 to 1.063 ns after the
+pin at slow and 0.465 to 0.472 ns at fast (``make clock-report``). Sign-off's
+mean arrival, which the port budgets count from, is 2.009 ns at slow,
+1.288 ns at typical and 0.879 ns at fast for ``core_clk``, and 1.002 ns,
+0.647 ns and 0.446 ns for ``qm_clk`` (sign-off report of release-1.2). The ECO
+keeps the clock tree, and its arrivals in ``make clock-report`` are within
+0.011 ns of the base's.
+
+Each clock pin meets one ``sg13g2_buf_16``, and every output is driven by a
+``sg13g2_buf_4``. Hold repair has put a delay cell (``sg13g2_dlygate4sd3_1``)
+in front of the ``sg13g2_buf_4`` on 169 of the deframer and scan inputs, and
+the remaining inputs are buffered by one ``sg13g2_buf_4`` or ``sg13g2_buf_8``.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, so the chip needs no synchronizer of its own.
@@ -271,8 +280,9 @@ denser straps over the SRAMs, and vertical TopMetal1 stripes, and those
 TopMetal1 stripes are the block's supply pins (the Supply pins table above).
 TopMetal2 belongs to the chip, and the block has no shapes on it. The chip's
 TopMetal2 straps feed the block where they cross the stripes. On the
-testbench workload the base draws 74.3 mW at the typical corner, of which
-22.7 mW is in the clock network (run release-1.0b).
+testbench workload the base of release-1.2 draws 65.7 mW at the typical
+corner, of which 14.2 mW is in the clock buffers and clock gates (sign-off's
+power report and ``make clock-power``).
 
 IR drop feed assumption
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,9 +293,9 @@ alternating 100 um apart, so each rail repeats every 200 um, centred on the
 block, with ``VSS`` lowest, and a via array at every crossing of a strap with
 a TopMetal1 stripe of its net. Sign-off holds the supply at those 416
 (``VDD``) and 424 (``VSS``) crossings. With that feed the block's worst static
-drop is 0.049% (0.58 mV) on ``VDD`` and 0.053% (0.64 mV) on ``VSS`` (run
-release-1.0b). The chip's straps must cross the block at that pitch or closer.
-The block uses under 0.1% of the 3% on either rail, and the rest is the
+drop in the base of release-1.2 is 0.047% (0.559 mV) on ``VDD`` and 0.047%
+(0.566 mV) on ``VSS``. The chip's straps must cross the block at that pitch or
+closer. The block uses under 0.1% of the 3% on either rail, and the rest is the
 chip's, for its straps, the vias down to the crossings, bumps and package,
 whose drop adds to the block's. The table of feed points is written by
 scripts/power_sources.tcl into signoff/sorong_pcl.toml.

@@ -36,7 +36,7 @@ Fix
 ---
 
 flow/cts.tcl keeps the builder for the topology and then finishes the tree
-with the steps of flow/clock_finish.tcl.
+with the steps of flow/clock_finish.tcl (removed in release 1.2).
 
 * A size-16 buffer at each clock pin (``core_clk`` at the north centre,
   ``qm_clk`` on the east edge) drives the tree, so the pin sees one load.
@@ -129,7 +129,7 @@ Fourth attempt: a second balance after routing
 
 Run ``clock-rebalance`` took the routed database and SPEFs of a clean build
 of commit 802db61 and ran the new stage ``make clock-balance``
-(flow/clock_rebalance.tcl) on them. The registers of each leaf buffer are a
+(flow/clock_rebalance.tcl, removed in release 1.2) on them. The registers of each leaf buffer are a
 group, and each group's mid-point is read on the extracted parasitics at
 slow. A common centre is chosen as the one that gives the least predicted
 register spread once the chains are in, and every group that lies early of
@@ -188,3 +188,115 @@ The builder still adds its own dummy loads (366, mostly size-1 inverters)
 and the delay chains at its root, which the balance then works around. The
 tree was not rebuilt by hand as an H-tree from the pin, so the insertion
 delay (about 3 ns at slow) is higher than a designed trunk would give.
+
+Release 1.2: a tree built from the floorplan
+--------------------------------------------
+
+The release 1.1 tree met its skew by padding. In its base 5,075 buffers,
+inverters and delay cells sat on the clock nets for 6,521 clock pins, 1,275
+of them size-2 buffers and 280 delay cells, and they drew 27.7 mW of the
+79.6 mW on the workload (sign-off's per-instance power). The mean register
+insertion delay was 2.94 ns at slow.
+
+The new tree (flow/cts.tcl and flow/clock_build.tcl) is balanced by its
+structure. Every register is reached through the same stages below a trunk
+entry:
+
+==================  ======================================================
+stage               cells
+==================  ======================================================
+entry               the clock gate (``sg13g2_slgcp_1``), or a size-4
+                    buffer in its place for the 666 free registers
+branch              one buffer (``clkg_*``), size 4 or 8 behind a gate
+leaf                one buffer (``clkleaf_*``) for at most eight registers
+==================  ======================================================
+
+A gated branch is cut by halving its box into parts of at most 64 registers
+within 500 um of half-perimeter, and every further part gets a copy of the
+clock gate at the centre of its registers. The 92 gates became 225 (133
+copies). The copies share the gate's enable, test enable and clock, and
+sign-off's equivalence check proved a netlist with a copied gate equal to the
+synthesized one before the tree was written. The 16 SRAM clock pins are
+entered through two buffers (``clksram_*``), so they arrive one leaf stage
+ahead of the registers.
+
+The ``core_clk`` trunk is a quadtree over the 302 entries, four levels deep,
+from a size-16 buffer at the north pin. Every node stands at the centre of
+its box and drives the centres of its four quarters, so the wires to sibling
+nodes have one length, and long wires get repeaters at equal steps (five in
+all). An entry joins the tap of the cell it lies in, or the nearest tap with
+room when a cell already holds eight. ``qm_clk`` (44 registers and four
+bitmap ports on one branch) keeps the flow's tree builder, without its dummy
+loads.
+
+What spread is left is trimmed by sizing only. Trunk nodes, taps, branch
+buffers and leaves whose registers arrive late of the median by more than
+25 ps take the next size up (4, 8, 16), and early ones the next size down.
+A clock gate is a size-1 driver, so a branch buffer behind it stays at size
+8 at most. A step on a trunk node moves four taps at once and can overshoot,
+so the sizes of the round with the least spread are kept. The trim runs at
+the tree stage on placed parasitics, and again after detailed routing on the
+extracted ones (flow/clock_trim.tcl, ``make clock-balance``), where a
+resized buffer keeps its nets' parasitics.
+
+Trials
+~~~~~~
+
+All trials start from the same placed database. Figures are ``core_clk``
+registers on placed parasitics, except where marked routed.
+
+==========================  ==========  ==========  ==========  ===========
+run                         skew slow   skew fast   mean slow   clock cells
+==========================  ==========  ==========  ==========  ===========
+clock-builder-trunk (200)   0.541 ns    0.276 ns    2.745 ns    1,438
+clock-builder-trunk (400)   0.701 ns    0.367 ns    2.392 ns    1,329
+clock-quadtree              0.382 ns    0.183 ns    2.380 ns    1,359
+clock-quadtree-trim         0.239 ns    0.136 ns    2.384 ns    1,374
+tree-1.2-dev, routed        0.315 ns    0.200 ns    2.135 ns    1,374
+trim-nodes, routed          0.226 ns                2.145 ns
+==========================  ==========  ==========  ==========  ===========
+
+* ``clock-builder-trunk`` kept the local branches and let the tree builder
+  make the trunk over the entries, with 200 and 400 um between buffers. Its
+  trunk put nine or ten size-16 buffers on every path and left the taps up to
+  0.7 ns apart. With 200 um the pin also drove 0.17 pF of wire to the
+  builder's root, with a 0.51 ns edge.
+* ``clock-quadtree`` replaced that trunk with the quadtree. The taps came
+  within 0.11 ns of each other, and the rest of the spread came from the
+  stages below: a clock gate's stage takes 0.18 ns against 0.14 ns for the
+  free registers' buffer, a branch buffer with one leaf 0.12 ns against
+  0.18 ns with eight, and leaves over scattered SRAM read registers up to
+  0.41 ns.
+* ``clock-quadtree-trim`` added the trim of taps, branches and leaves. A
+  first version also let branch buffers behind gates grow to size 16, which
+  made those gates 50 ps slower, so they stop at size 8.
+* ``tree-1.2-dev`` was a build of the flow through post-route repair with
+  that trim at both stages. Routed, the taps spread wider (1.29 to 1.60 ns
+  at slow, against 0.11 ns placed): the north taps, under the densest
+  logic, came out about 0.15 ns late, and the trim without the trunk nodes
+  reached 0.311 ns predicted and 0.315 ns measured.
+* ``trim-nodes`` ran the trim with the trunk nodes above the taps on that
+  routed database: 0.282, 0.226, 0.282 and 0.274 ns in four rounds. Keeping
+  the best round gave 0.226 ns, and that is the committed trim.
+
+Release result
+~~~~~~~~~~~~~~
+
+The release build (runs/release-1.2.rst) kept the trim's best round at
+0.224 ns on placed parasitics, 0.279 ns after 12 leaves were sized up for
+their edges, and 0.250 ns after the routed trim and its 9 edge repairs.
+``make clock-report`` on the final databases:
+
+.. code-block:: text
+
+   register core_clk func slow: 6508 flops, arrival 1.958 to 2.207 ns, mean 2.109, skew 0.248 ns
+   register core_clk func fast: 6508 flops, arrival 0.841 to 0.992 ns, mean 0.923, skew 0.151 ns
+   register qm_clk func slow: 44 flops, arrival 1.043 to 1.063 ns, mean 1.053, skew 0.020 ns
+
+``make clock-cells`` counted 1,374 buffers (158 of size 16, 537 of size 8,
+679 of size 4) and 225 clock gates on 1,601 clock nets, the largest fanout 8,
+and ``make clock-power`` 14.17 mW of 65.68 mW on the workload. The first
+release build (``release-1.2a``) failed sign-off's clock slew at typical on
+32 pins, up to 168 ps, behind size-4 leaves that the trim had left over
+scattered registers. Every tree buffer whose loads see more than 200 ps at
+slow is now sized up after the trim, and the release read 120.9 ps.

@@ -139,3 +139,51 @@ netlist in both variants. ``[frozen]`` also compares the ECO's logic, clock
 tree, pins, pin order, outline and TopMetal1 grid with the routed base
 directly. The ECO of the release run and its whole sign-off are in
 runs/release-1.0.rst.
+
+Release 1.2
+-----------
+
+In release 1.2 the base's post-route repair keeps 10 ps of hold margin
+instead of 30 ps (runs/setup-hold.rst), so that the production stepping's
+extra 20 ps is left to the ECO. The base of run release-1.2 ended at
++0.013 ns of hold at 40 ps of uncertainty, and the ECO read it at -0.007 ns
+with 60 ps. After its two rounds the ECO's flow report reads +0.013 ns of hold
+and +0.123 ns of setup at slow.
+
+``make eco-hold-report`` (run by hand on the release databases with the
+report's fix of commit efb6552, because the release run's copy stopped on an
+antenna diode's unconstrained pin) lists the resizer's hold buffers and the
+setup slack at slow of the endpoint behind each, on the base's and on the
+ECO's parasitics:
+
+.. code-block:: text
+
+   kind                         buffers   least setup, ECO largest setup cost
+   input pin registers (s0_)          8           3.167 ns           0.617 ns
+   SRAM inputs                        1           8.521 ns           0.677 ns
+   scan data inputs (SCD)             1           3.173 ns           0.617 ns
+   other pins                         1           6.872 ns           0.614 ns
+   eco-hold-report: 11 hold buffers added by the ECO, 0 of their endpoints with negative setup slack at slow
+
+The buffers land where the plan put the risk: eight on the north-edge input
+registers (``s0_data``, ``s0_eof``), one on a bitmap SRAM's address pin
+(``u_lane0.u_bitmap_rev.u_sram/A_ADDR[0]``), and one on a scan data input.
+Each costs its endpoint about 0.6 ns of setup at slow, and every one of them
+keeps over 3.1 ns. ``make eco-frozen`` counted the change against the
+specification's limits:
+
+.. code-block:: text
+
+   standard cells in the base            37448
+   added                                   182
+     of them antenna diodes                 16
+   resized                                 163
+   moved                                    67
+   touched                                 345    0.92%      4%
+   hold buffers added                       15
+   hold buffer area (um2)                244.9    0.03%    <10%
+   eco-frozen: passed
+
+The frozen check counts 15 hold buffers against the report's 11. The report
+follows the resizer's own hold buffers only, and the other four were not
+traced in this run.

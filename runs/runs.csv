@@ -32,3 +32,14 @@ clock-rebalance,final with the post-route repair of abf6d0c (trial),0.099,0.000,
 release-1.1a,final (base; sign-off FAIL on setup),-0.004,-0.004,0.030,0,,
 release-1.1,final (base; sign-off PASS; register skew 0.183 ns),0.099,0.000,0.030,0,0,2209915
 release-1.1,ECO (sign-off PASS),0.087,0.000,0.015,0,0,2213051
+clock-builder-trunk,tree stage (local branches; the builder's trunk; register skew 0.541 ns at slow),,,,,,
+clock-quadtree,tree stage (quadtree trunk; register skew 0.382 ns at slow),,,,,,
+clock-quadtree-trim,tree stage (quadtree and sizing trim; register skew 0.239 ns at slow),,,,,,
+tree-1.2-dev,tree stage after repair (register skew 0.264 ns placed),0.003,0.000,0.046,,,
+tree-1.2-dev,global route after repair,-0.119,-0.407,0.050,,,
+tree-1.2-dev,final (routed register skew 0.315 ns after the trim),0.177,0.000,0.032,,,2150177
+trim-nodes,routed trim with trunk nodes on the droute database of tree-1.2-dev (register skew 0.226 ns predicted),,,,,,
+release-1.2a,final (base; sign-off FAIL on clock slew at typical; 168 ps on 32 pins),0.109,0.000,0.042,0,0,2149676
+release-1.2a,ECO (sign-off stopped after the base failed),0.108,0.000,0.022,,,
+release-1.2,final (base; sign-off PASS; register skew 0.248 ns),0.130,0.000,0.013,0,0,2149273
+release-1.2,ECO (sign-off PASS),0.123,0.000,0.017,0,0,

@@ -102,3 +102,26 @@ A first version sized before ``repair_design`` and then stopped in it on a
 resized cell's net whose global route missed a pin (``RSZ-0074``). Sizing now
 follows the first ``repair_design``, and the second one, after hold repair,
 reports and goes on if it stops. It did not stop in the trial.
+
+The base's hold margin
+----------------------
+
+Up to release 1.1 the post-route repair held 30 ps of hold margin, so that
+the production stepping's extra 20 ps of hold uncertainty left its ECO
+little to mend. That margin was the ECO's, not the base's. What the base
+itself needs after its last repair is the change that rerouting and the final
+extraction make to the repaired hold slack. In the release-1.1 build the
+repair read +0.030 ns at its end and the final extraction +0.030 ns on the
+same endpoints, and setup moved by 4 ps (+0.103 to +0.099 ns):
+
+.. code-block:: text
+
+   repair_timing -hold   final |  0.030 | u_lane0.u_bank0.u_sram/A_DIN[10]
+   final stage           worst slack max 0.099, worst slack min 0.030
+
+The post-route hold margin is now 10 ps, which covers that spread with room.
+The tree and global-route stages keep 50 ps: they repair on estimated
+parasitics, and routing moved the worst hold by 126 ps in release 1.1
+(+0.051 ns at global route, -0.075 ns after routing), so their margin only
+saves repair work later and does not set what the base ships with. The
+ECO now mends the 20 ps itself (runs/eco.rst).
