@@ -83,13 +83,15 @@ figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
 
-# Outline at RTL freeze: routed cells 768,799 um2 and SRAMs 1,430,901 um2 at
-# 50% utilization give a 4.40 mm2 core and a die of about 4.53 mm2. The bounds
-# are 49% to 51% utilization at that cell area.
+# Outline of release 1.3. The routed cells of release 1.2 (718,372 um2) and
+# the SRAMs (1,430,901 um2) at 50% utilization give a die of about 4.43 mm2.
+# The bounds leave room for the cell area that area recovery takes out, down
+# to about 680,000 um2. Utilization itself (49% to 51%) is judged on the
+# routed block by the project's own check.
 [[goal]]
 figure = "die_area_um2"
-min = 4.44e6
-max = 4.62e6
+min = 4.25e6
+max = 4.50e6
 
 # rectangle, 1.6 wide to 1 deep
 [[goal]]
