@@ -22,7 +22,7 @@ FLOW_COMMON := flow/common.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan scan pdn global place cts groute droute clock-balance post final gds views signoff own-checks eco-size clock-report eco signoff-eco \
 	clock-report-fault clock-cells clock-cells-fault clock-power clock-power-fault \
-	signoff-base eco-views eco-own-checks eco-hold-report utilization utilization-fault \
+	signoff-base eco-views eco-own-checks eco-hold-report utilization utilization-fault area-breakdown \
 	ci ci-flow ci-signoff early check-floorplan check-floorplan-fault placed-image routed-image clean-flow
 
 all: gds views
@@ -63,10 +63,10 @@ $(BUILD)/5_global.odb: flow/global_place.tcl flow/scan_chains.tcl $(FLOW_COMMON)
 $(BUILD)/6_placed.odb: flow/detail_place.tcl $(FLOW_COMMON) $(BUILD)/5_global.odb
 	$(OPENROAD) -log $(BUILD)/logs/6_placed.log flow/detail_place.tcl > /dev/null
 
-$(BUILD)/7_cts.odb: flow/cts.tcl flow/clock_build.tcl $(FLOW_COMMON) $(BUILD)/6_placed.odb
+$(BUILD)/7_cts.odb: flow/cts.tcl flow/clock_build.tcl flow/repair.tcl $(FLOW_COMMON) $(BUILD)/6_placed.odb
 	$(OPENROAD) -log $(BUILD)/logs/7_cts.log flow/cts.tcl > /dev/null
 
-$(BUILD)/8_groute.odb: flow/global_route.tcl $(FLOW_COMMON) $(BUILD)/7_cts.odb
+$(BUILD)/8_groute.odb: flow/global_route.tcl flow/repair.tcl $(FLOW_COMMON) $(BUILD)/7_cts.odb
 	$(OPENROAD) -log $(BUILD)/logs/8_groute.log flow/global_route.tcl > /dev/null
 
 $(BUILD)/9_droute.odb: flow/detail_route.tcl $(FLOW_COMMON) $(BUILD)/8_groute.odb
@@ -130,6 +130,21 @@ utilization-fault: scripts/utilization.tcl $(BUILD)/9_final.odb
 	! UTILIZATION_RANGE="30 40" $(OPENROAD) -log $(BUILD)/logs/utilization_fault.log scripts/utilization.tcl > /dev/null
 	grep -q '^utilization: FAIL' $(BUILD)/reports/utilization.txt
 	@echo "utilization-fault: the check failed on the 30 to 40% range, as it must"
+
+# Standard-cell area of the routed base by cause, read from its stage
+# databases. A report: it judges no figure, and fails only when a stage's
+# database or list is missing or the rows do not add up.
+AREA_STAGES := 2_floorplan 3_scan 4_pdn 5_global 6_placed 7_cts 8_groute 9_droute 9_clock 9_post 9_final
+area-breakdown: scripts/area_dump.tcl scripts/area_breakdown.py
+	@test -f $(BUILD)/9_final.odb || { echo "area-breakdown: FAIL, no database $(BUILD)/9_final.odb"; exit 1; }
+	mkdir -p $(BUILD)/area
+	for stage in $(AREA_STAGES); do \
+		rm -f $(BUILD)/area/$$stage.tsv; \
+		AREA_DB=$(BUILD)/$$stage.odb AREA_OUT=$(BUILD)/area/$$stage.tsv \
+			$(OPENROAD) -log $(BUILD)/logs/area_$$stage.log scripts/area_dump.tcl > /dev/null || exit 1; \
+	done
+	python3 scripts/area_breakdown.py $(BUILD) $(BUILD)/reports/area_breakdown.tsv
+	cat $(BUILD)/reports/area_breakdown.tsv
 
 # ECO size on the final parasitics
 eco-size: flow/eco_size.tcl $(BUILD)/9_final.odb
@@ -254,8 +269,13 @@ $(ECO_BUILD)/views/sorong_pcl_%.sdc: flow/view_sdc.tcl constraints/eco_%.sdc $(E
 eco-views: $(foreach c,$(CORNER_NAMES),$(ECO_BUILD)/views/sorong_pcl_$(c).lib) \
 	$(foreach m,$(MODE_NAMES),$(ECO_BUILD)/views/sorong_pcl_$(m).sdc)
 
-# Setup at the endpoints behind the ECO's hold buffers, before and after
-eco-hold-report: flow/eco_hold_report.tcl
+# Setup at the endpoints behind the ECO's hold buffers, before and after,
+# with the round that added each. A report: it judges no figure.
+eco-hold-report: flow/eco_hold_report.tcl scripts/area_dump.tcl
+	mkdir -p $(ECO_BUILD)/area
+	rm -f $(ECO_BUILD)/area/9_eco1.tsv
+	AREA_DB=$(ECO_BUILD)/9_eco1.odb AREA_OUT=$(ECO_BUILD)/area/9_eco1.tsv \
+		$(OPENROAD) -log $(ECO_BUILD)/logs/area_9_eco1.log scripts/area_dump.tcl > /dev/null
 	ROLE=eco ECO_BUILD=$(ECO_BUILD) FLOW_SDC=constraints/eco_func.sdc FLOW_CORNERS=slow \
 		$(OPENROAD) -log $(ECO_BUILD)/logs/eco_hold_report_eco.log flow/eco_hold_report.tcl > /dev/null
 	ROLE=base ECO_BUILD=$(ECO_BUILD) FLOW_SDC=constraints/eco_func.sdc FLOW_CORNERS=slow \
@@ -289,6 +309,7 @@ own-checks: scan-shift scan-shift-fault sram-pin-reset sram-pin-reset-fault rese
 
 signoff-base: gds views
 	status=0; $(MAKE) -k own-checks || status=1; \
+	$(MAKE) area-breakdown || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=base $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k clock-power clock-power-fault || status=1; exit $$status
 

@@ -49,10 +49,20 @@ set_input_delay {*}$qm_edge -min 0.0 $qm_inputs
 set_output_delay {*}$qm_edge -max 12.0 $qm_outputs
 set_output_delay {*}$qm_edge -min 0.0 $qm_outputs
 
-# Bitmap-ready flag into its core_clk synchronizer. Its data pin is read only
-# while scan_en is 0, and capture has no timing mode of its own, so the hold
-# check that the in-phase tester clocks give this crossing is removed. Its
-# setup keeps the bound.
+# Bitmap-ready flag (qm_clk) into its core_clk synchronizer. The hold check
+# that the in-phase tester clocks give this crossing is removed, and its setup
+# keeps the bound. This holds under the block's test protocol
+# (doc/integration.rst, "Scan and test"):
+# - in shift, scan_en is 1, so the synchronizer's scan flop takes its scan
+#   input and its data pin is not selected;
+# - in capture (scan_en 0), the tester pulses core_clk and qm_clk in separate
+#   capture cycles, never both in one, as is usual for asynchronous domains.
+#   A qm_clk capture edge then moves the flag while the synchronizer does not
+#   clock, and a core_clk capture edge samples a flag that has been still
+#   since the last shift edge, a whole tester period before.
+# A capture cycle that pulses both clocks together would race on this hold
+# check between the two separately built clock trees, and is not part of the
+# protocol.
 set ready_flag [get_cells u_cong.ready_q*]
 set ready_sync [get_pins u_ready_sync.meta_q*/D]
 set_false_path -hold -from $ready_flag -to $ready_sync

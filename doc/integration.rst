@@ -199,7 +199,19 @@ in the shift mode with the same budget as the other tester inputs, so its tree
 must settle at every scan flop, clock gate and SRAM enable within the 28 ns
 left after the tester's change, from the last shift edge to capture and back.
 The block has the modes ``func`` and ``shift`` only, and capture has no timing
-mode of its own. In operation the chip ties ``scan_en`` and ``test_mode`` to 0.
+mode of its own.
+
+Capture protocol: with ``scan_en`` at 0, the tester pulses ``core_clk`` and
+``qm_clk`` in separate capture cycles, never both in one, as is usual for
+asynchronous domains; the ATPG run must keep the two clocks in separate
+capture groups. The shift constraints rest on this: they remove the hold check
+from the bitmap-ready flag (``qm_clk``) to the first stage of its ``core_clk``
+synchronizer. In shift that check cannot race, because the synchronizer takes
+its scan input, and with separate capture cycles the flag is still whenever the
+synchronizer clocks. A capture cycle that pulsed both clocks together would
+race there between the two clock trees, which the block does not time.
+
+In operation the chip ties ``scan_en`` and ``test_mode`` to 0.
 
 What the neighbouring blocks must do
 ------------------------------------

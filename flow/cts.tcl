@@ -10,6 +10,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # registers. The trunk of core_clk is a quadtree from the north pin, and
 # qm_clk, with one branch and its four SRAMs, takes the tree builder.
 source flow/clock_build.tcl
+source flow/repair.tcl
 repair_clock_inverters
 build_clock_branches core_clk
 build_clock_branches qm_clk
@@ -55,7 +56,28 @@ close $handle
 
 # Timing repair
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+proc repair_setup {} {
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+    if {[remove_rebuffer_chains 4]} {
+        estimate_parasitics -placement
+        repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+    }
+}
+repair_setup
+
+# Area recovery: cells on paths with slack are sized down. The recovery
+# takes no setup margin (0.1 and 0.6 ns gave the same 2,069 cells on the
+# tree stage of release 1.2), so setup is repaired again to the stage's margin after
+# it. It left SRAM inputs at 1.5 ns against their 0.6 ns limit in the first
+# trial, so the electrical repair runs again first. The clock tree is
+# trimmed already and keeps its sizes: in trial expH the recovery took
+# 1,228 um2 out of its buffers.
+set clock_cells [get_cells {clkroot* clktrunk* clkg_* clkleaf* clkfree* clksram* clkbuf*}]
+set_dont_touch $clock_cells
+repair_timing -recover_power 100 -verbose
+unset_dont_touch $clock_cells
+repair_design -slew_margin 10 -cap_margin 10
+repair_setup
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
 detailed_placement
 optimize_mirroring

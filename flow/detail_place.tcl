@@ -5,12 +5,15 @@ open_stage 5_global
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Tie cells shared by up to eight nearby loads. Most flops here have no
-# reset, so RESET_B alone asks for 6,400 ties at one a load.
+# reset, so RESET_B alone asks for 6,400 ties at one a load. The loads are
+# taken from the lowest row up: each group is a load and its nearest free
+# loads within 40 um, up to eight, so that groups fill up. In release 1.2
+# the loads were cut into 20 um bands and runs along each band, which gave
+# 1,417 ties at 5.8 loads each.
 proc share_ties {master_name port} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set reach [dbu 40.0]
-    set band [dbu 20.0]
     set made 0
     foreach tie [$block getInsts] {
         if {[$tie getMaster] ne $master} {
@@ -24,31 +27,66 @@ proc share_ties {master_name port} {
         foreach term [$net getITerms] {
             if {[$term getInst] ne $tie} {
                 lassign [$term getAvgXY] found x y
-                lappend loads [list $term [expr {$y / $band}] $x $y]
+                lappend loads [list $term $x $y]
             }
         }
         if {[llength $loads] <= 8} {
             continue
         }
-        set loads [lsort -integer -index 2 $loads]
+        # Loads in a grid of reach-sized buckets, so that the loads within
+        # reach of one lie in its bucket and the eight around it
         set loads [lsort -integer -index 1 $loads]
-        set groups {}
-        set group {}
+        set loads [lsort -integer -index 2 $loads]
+        set buckets [dict create]
+        set index 0
         foreach load $loads {
-            if {[llength $group] == 8 || ([llength $group] &&
-                (abs([lindex $load 2] - [lindex $group 0 2]) > $reach || abs([lindex $load 3] - [lindex $group 0 3]) > $reach))} {
-                lappend groups $group
-                set group {}
-            }
-            lappend group $load
+            lassign $load term x y
+            dict lappend buckets [expr {$x / $reach}],[expr {$y / $reach}] $index
+            incr index
         }
-        lappend groups $group
+        set free [lrepeat [llength $loads] 1]
+        set groups {}
+        for {set seed 0} {$seed < [llength $loads]} {incr seed} {
+            if {![lindex $free $seed]} {
+                continue
+            }
+            lassign [lindex $loads $seed] term sx sy
+            set bx [expr {$sx / $reach}]
+            set by [expr {$sy / $reach}]
+            set near {}
+            for {set dx -1} {$dx <= 1} {incr dx} {
+                for {set dy -1} {$dy <= 1} {incr dy} {
+                    set key [expr {$bx + $dx}],[expr {$by + $dy}]
+                    if {![dict exists $buckets $key]} {
+                        continue
+                    }
+                    foreach other [dict get $buckets $key] {
+                        if {![lindex $free $other]} {
+                            continue
+                        }
+                        lassign [lindex $loads $other] term ox oy
+                        set distance [expr {max(abs($ox - $sx), abs($oy - $sy))}]
+                        if {$distance <= $reach} {
+                            lappend near [list $other $distance $ox $oy]
+                        }
+                    }
+                }
+            }
+            set near [lsort -integer -index 0 $near]
+            set near [lrange [lsort -integer -index 1 $near] 0 7]
+            set group {}
+            foreach member $near {
+                lset free [lindex $member 0] 0
+                lappend group [lindex $loads [lindex $member 0]]
+            }
+            lappend groups $group
+        }
         foreach group $groups {
             set x 0
             set y 0
             foreach load $group {
-                incr x [lindex $load 2]
-                incr y [lindex $load 3]
+                incr x [lindex $load 1]
+                incr y [lindex $load 2]
             }
             incr made
             set name [string map {sg13g2_ {}} $master_name]_share_$made
@@ -73,14 +111,18 @@ share_ties sg13g2_tielo L_LO
 
 # Port buffers
 # Every switching port meets one buffer at its pin. Timing repair runs
-# without buffer removal from here on, so the buffers stay.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+# without buffer removal from here on, so the buffers stay. They start at
+# size 2 and repair sizes them up where a wire needs it: at size 4 (release
+# 1.2) the worst of them had 1.4 ns of setup slack after the tree.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
 # SRAM output buffers
 # Each SRAM output drives one buffer beside its pin. The macro's weak output
 # then sees a few microns of wire, which keeps it inside the 64 fF that its
 # view reaches, and the long wire to the read logic gets a driver that
-# repair can size.
+# repair can size. They start at size 2 (size 4 in release 1.2): in trial
+# expE, which started them at size 2, the area recovery after the tree took
+# 438 of the 576 down to size 1 and none up.
 set sram_buffers 0
 foreach sram [sram_instances] {
     foreach term [$sram getITerms] {
@@ -89,7 +131,7 @@ foreach sram [sram_instances] {
             continue
         }
         lassign [$term getAvgXY] found x y
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
             -location [list [microns $x] [microns $y]] \
             -buffer_name sram_out -net_name sram_out_net
         incr sram_buffers

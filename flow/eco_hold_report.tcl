@@ -16,7 +16,8 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $build/9_final_slow.spef
 
-# The endpoint that a hold buffer feeds, through any further buffers
+# The endpoint that a hold buffer feeds, through any further buffers: a
+# register or SRAM pin, or an output port
 proc endpoint_of {pin} {
     set net [get_nets -of_objects $pin]
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
@@ -29,15 +30,59 @@ proc endpoint_of {pin} {
         }
         return $load
     }
+    set ports [get_ports -quiet -of_objects $net]
+    if {[llength $ports]} {
+        return [lindex $ports 0]
+    }
     return ""
 }
 
+proc slack_text {slack} {
+    if {[string is double -strict $slack]} {
+        return [format %.3f $slack]
+    }
+    return $slack
+}
+
+# Setup slack at an endpoint, a pin or a port
+proc endpoint_slack {name} {
+    set object [get_pins -quiet $name]
+    if {![llength $object]} {
+        set object [get_ports -quiet $name]
+    }
+    if {![llength $object]} {
+        return none
+    }
+    return [get_property $object slack_max]
+}
+
 if {$role eq "eco"} {
+    # The first round's cells, from its instance list, tell the rounds apart
+    set first [dict create]
+    set rounds $eco/area/9_eco1.tsv
+    if {![file exists $rounds]} {
+        error "eco-hold-report: no instance list $rounds of the first round"
+    }
+    set handle [open $rounds]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+        dict set first [lindex [split $line "\t"] 0] 1
+    }
+    close $handle
+
+    # Hold buffers as the frozen check counts them: cells named hold* by the
+    # resizer, and any delay cell
+    set cells [concat [get_cells -quiet hold*] [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*" *]]
+    set names [lsort -unique [lmap cell $cells {get_full_name $cell}]]
     set handle [open $list w]
-    foreach cell [get_cells -quiet hold*] {
-        set end [endpoint_of [get_pins [get_full_name $cell]/X]]
-        if {$end ne ""} {
-            puts $handle [list [get_full_name $cell] [get_full_name $end] [get_property $end slack_max]]
+    foreach name $names {
+        set end [endpoint_of [get_pins $name/X]]
+        set round [expr {[dict exists $first $name] ? 1 : 2}]
+        if {$end eq ""} {
+            puts $handle [list $name none none $round]
+        } else {
+            set end [get_full_name $end]
+            puts $handle [list $name $end [endpoint_slack $end] $round]
         }
     }
     close $handle
@@ -46,29 +91,34 @@ if {$role eq "eco"} {
     set rows [split [string trim [read $handle]] "\n"]
     close $handle
     set report [open $eco/reports/eco_hold_setup.txt w]
-    puts $report [format "%-28s %-60s %10s %10s" buffer endpoint "setup base" "setup eco"]
+    puts $report [format "%-28s %-60s %10s %10s %5s" buffer endpoint "setup base" "setup eco" round]
     set worse 0
     set added 0
+    set by_round [dict create 1 0 2 0]
     set classes [dict create]
     foreach row $rows {
-        lassign $row cell end after
+        lassign $row cell end after round
 
         # Hold buffers of the base itself are not the ECO's
         if {[llength [get_cells -quiet $cell]]} {
             continue
         }
         incr added
-        set before [get_property [get_pins $end] slack_max]
-        puts $report [format "%-28s %-60s %10.3f %10.3f" $cell $end $before $after]
-        if {$after < 0} {
+        dict incr by_round $round
+        set before [endpoint_slack $end]
+        puts $report [format "%-28s %-60s %10s %10s %5s" $cell $end [slack_text $before] [slack_text $after] $round]
+        if {[string is double -strict $after] && $after < 0} {
             incr worse
         }
 
         # Endpoint kinds of the plan: north pin registers, scan data inputs,
         # SRAM inputs and the rest
-        set pin [get_pins $end]
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match RM_IHPSG13_* $master]} {
+        set pin [get_pins -quiet $end]
+        if {$end eq "none"} {
+            set class "no endpoint"
+        } elseif {![llength $pin]} {
+            set class "output ports"
+        } elseif {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
             set class "SRAM inputs"
         } elseif {[get_property $pin lib_pin_name] eq "SCD"} {
             set class "scan data inputs (SCD)"
@@ -103,6 +153,6 @@ if {$role eq "eco"} {
             puts $report [format "%-28s %7d %15.3f ns %15.3f ns" $class [llength $slacks] $least $cost]
         }
     }
-    puts $report "eco-hold-report: $added hold buffers added by the ECO, $worse of their endpoints with negative setup slack at slow"
+    puts $report "eco-hold-report: $added hold buffers added by the ECO ([dict get $by_round 1] in round 1, [dict get $by_round 2] in round 2), $worse of their endpoints with negative setup slack at slow"
     close $report
 }

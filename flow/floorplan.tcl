@@ -5,11 +5,16 @@ read_verilog $build/1_synth.v
 link_design $top
 read_constraints
 
-# Outline
-# The core holds the routed cell area of the RTL-freeze pass and the SRAMs at
-# 50% utilization, in a die 1.6 wide to 1 deep with the margins, rounded up
-# to whole sites and rows.
-set frozen_cell_area 768799.0
+# Outline of release 1.3
+# The core holds the routed cell area expected of release 1.3 and the SRAMs
+# at 50% utilization, in a die 1.6 wide to 1 deep with the margins, rounded
+# up to whole sites and rows. The cell area is that of trial expH at global
+# route on the outline of release 1.2 (695,881 um2), plus the clock buffers
+# that its area recovery sized down and the release keeps (1,228 um2), plus
+# release 1.2's growth from global route to the routed base (2,749 um2):
+# doc/plan.rst, "Outline of release 1.3". Releases 1.0 to 1.2 used the
+# routed cells of the RTL-freeze pass, 768,799 um2.
+set cell_area 699858.0
 set utilization 0.50
 set aspect 1.6
 set core_margin_x 15.36
@@ -23,7 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         set sram_area [expr {$sram_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
 }
-set core_area [expr {($frozen_cell_area + $sram_area) / $utilization}]
+set core_area [expr {($cell_area + $sram_area) / $utilization}]
 set b [expr {-2 * $core_margin_x - 2 * $aspect * $core_margin_y}]
 set c [expr {4 * $core_margin_x * $core_margin_y - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]

@@ -1,5 +1,6 @@
 # SRAM pin diodes, global routing, repair on routed parasitics and antennas
 source flow/common.tcl
+source flow/repair.tcl
 open_stage 7_cts 1
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -73,6 +74,10 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+if {[remove_rebuffer_chains 4]} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+}
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
