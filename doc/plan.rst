@@ -494,3 +494,41 @@ and the north pin pitch follows the die width.
 After freeze an RTL change needs a reason from a report, a review or a failing
 test, written in its commit.
 
+Outline of release 1.3
+----------------------
+
+Release 1.2's clock tree took about 60,000 um2 of cells out, and its routed
+base held 718,372 um2 of cells in the outline above, 48.85% against 49 to 51%.
+The specification's limits now carry a die area of 4.25 to 4.50 mm2 (ratio
+1.57 to 1.63 as before), and the outline follows the cells that the block
+keeps, after the area that timing does not need is taken out
+(runs/area.rst). flow/floorplan.tcl derives it the same way as before, from
+a cell area and the SRAMs' area at 50%:
+
+=====================================  =====================================
+figure                                 value
+=====================================  =====================================
+cells of trial expH at global route    695,881 um2 (release 1.2 outline)
+clock cells that the release keeps     1,228 um2 (expH's clock cells, tree
+                                       buffers and gate copies, against
+                                       release 1.2's at global route; its
+                                       recovery sized tree buffers down, and
+                                       the release holds the tree)
+growth from global route to routing    2,749 um2 (release-1.2 base, from
+                                       715,623 to 718,372 um2)
+cell area of the outline               699,858 um2
+SRAMs                                  1,430,901 um2
+core at 50%                            4,261,518 um2
+core after rounding to rows and sites  2,616.00 x 1,629.18 um (431 rows)
+die                                    2,646.72 x 1,659.42 um, 4.392 mm2,
+                                       ratio 1.595
+=====================================  =====================================
+
+The pin sides and the spine order, the SRAM arrangement (bank columns on the
+flanks, bitmaps south of the centre, the 200 um bank channels and the 80 um
+bitmap channel), the TopMetal1 grid and the clock structure are those of
+release 1.2. Their positions count from the core's corners and the channel
+widths, so they follow the new core: the die is 41.28 um narrower and
+26.46 um lower, and the north pin pitch follows the die width
+(doc/integration.rst has the tables of release 1.3).
+
