@@ -4,9 +4,14 @@ source flow/repair.tcl
 open_stage 7_cts 1
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Metal4 and Metal5 keep 10% of their tracks back, not 15%: on the outline of
+# release 1.3 the first global route ended with 42 overflow at 15% (run
+# release9), where the nets of each lower bank channel leave it between the
+# bitmaps and bank 2, and with 0 at 10% on the same tree-stage database.
+# Both layers are under a fifth used.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.10
 
 # SRAM pin diodes
 # The SRAM abstracts carry no antenna areas, so check_antennas cannot see the
