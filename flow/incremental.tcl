@@ -169,6 +169,14 @@ proc repair_routed {prefix setup_margin hold_margin {sizing_first 0}} {
     # against the SRAMs' 0.595 ns (release-1.0 base, and the first ECO
     # trials). Sizes 1 and 2 are left out of these repairs.
     set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+    # With sizes 1 and 2 out, the resizer took the delay cell as the smallest
+    # buffer for fanout and slew repair: in run release-1.3b it put a
+    # sg13g2_dlygate4sd3_1 (1.31 ns) as a fanout buffer on the path into
+    # u_rewrite.out_data[51], which ended at -0.344 ns, and the ECO of
+    # release 1.2 put four on clock-gate enable nets. Delay cells are left to
+    # hold repair alone.
+    set delay_cells [get_lib_cells -quiet */sg13g2_dlygate*]
+    set_dont_use $delay_cells
     snapshot_routed
     remove_fillers
     global_route -start_incremental
@@ -178,7 +186,9 @@ proc repair_routed {prefix setup_margin hold_margin {sizing_first 0}} {
             -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
     }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+    unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+    set_dont_use $delay_cells
 
     # After sizing, repair_design can stop on a resized cell's net whose
     # global route misses a pin (RSZ-0074, _39678_/Y in the first trial).
