@@ -92,6 +92,30 @@ with the channel between lane 1's lower table banks.
 
 .. include:: integration_pins.rst
 
+Release 1.3 outline
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 sets the outline from the cells that the block keeps after its
+area recovery (doc/plan.rst, "Outline of release 1.3"). Against release 1.2,
+read from the pin and SRAM tables of both releases:
+
+- The die is 2,646.72 x 1,659.42 um (4.392 mm2), 41.28 um narrower and
+  26.46 um lower than the 2,688.00 x 1,685.88 um of release 1.2. The
+  south-west corner is the origin of both.
+- North edge: the same 402 pins in the same order, still from 20.16 um. The
+  pitch is 6.357 um west of ``core_clk`` (was 6.458) and 6.649 um east of it
+  (was 6.754), so ``core_clk`` stays at the centre, now at x = 1,323.36 um
+  (was 1,344.00), and the last pin is at 2,626.56 um (was 2,667.84). Each
+  pin moves west by 0 to 41.28 um; the spine's taps must follow.
+- East edge: the 17 pins keep their positions from the south-east corner.
+- South edge: the 18 scan and test pins move 20.64 um west, with the centre.
+- SRAMs: lane 0's banks and bitmaps keep their positions; lane 1's move west
+  by 41.28 um. Every SRAM keeps its y position and orientation.
+- Supply pins: TopMetal1 stripes of the same width and pitch, with a new
+  phase (first ``VDD`` stripe at x = 54.94 um, first ``VSS`` at 29.74 um;
+  52 of each). The chip's TopMetal2 straps and the sign-off feed points
+  follow them (IR drop feed assumption below).
+
 SRAM placement
 --------------
 
@@ -133,22 +157,25 @@ The ``core_clk`` tree is a quadtree trunk from a ``sg13g2_buf_16`` at the
 north pin. Below the trunk every register sits behind a clock gate (or a
 size-4 buffer where it has none), a branch buffer and a leaf buffer of at most
 eight registers, with no delay cells, and the SRAM clock pins are one leaf
-stage ahead of the registers. In the routed base of release-1.2 the
-``core_clk`` registers are reached 1.958 to 2.207 ns after the pin at slow
-(2.109 ns mean) and 0.841 to 0.992 ns at fast (0.923 ns mean), and the SRAM
-clock pins 0.21 to 0.47 ns before their clock's mean at slow and 0.03 to
-0.20 ns before it at fast. The ``qm_clk`` registers are reached 1.043 to 1.063 ns after the
-pin at slow and 0.465 to 0.472 ns at fast (``make clock-report``). Sign-off's
-mean arrival, which the port budgets count from, is 2.009 ns at slow,
-1.288 ns at typical and 0.879 ns at fast for ``core_clk``, and 1.002 ns,
-0.647 ns and 0.446 ns for ``qm_clk`` (sign-off report of release-1.2). The ECO
+stage ahead of the registers. In the routed base of release-1.3 the
+``core_clk`` registers are reached 1.904 to 2.201 ns after the pin at slow
+(2.099 ns mean) and 0.809 to 0.991 ns at fast (0.915 ns mean), and the SRAM
+clock pins 0.19 to 0.48 ns before their clock's mean at slow and from
+0.21 ns before it to 0.003 ns after it at fast. The ``qm_clk`` registers are
+reached 1.034 to 1.052 ns after the pin at slow and 0.461 to 0.467 ns at fast
+(``make clock-report``). Sign-off's
+mean arrival, which the port budgets count from, is 1.999 ns at slow,
+1.278 ns at typical and 0.872 ns at fast for ``core_clk``, and 0.993 ns,
+0.641 ns and 0.443 ns for ``qm_clk`` (sign-off report of release-1.3). The ECO
 keeps the clock tree, and its arrivals in ``make clock-report`` are within
-0.011 ns of the base's.
+0.008 ns of the base's (release-1.3).
 
-Each clock pin meets one ``sg13g2_buf_16``, and every output is driven by a
-``sg13g2_buf_4``. Hold repair has put a delay cell (``sg13g2_dlygate4sd3_1``)
-in front of the ``sg13g2_buf_4`` on 169 of the deframer and scan inputs, and
-the remaining inputs are buffered by one ``sg13g2_buf_4`` or ``sg13g2_buf_8``.
+Each clock pin meets one ``sg13g2_buf_16``. Port buffers start at size 2
+and repair sizes them (release-1.3): every output is driven by a
+``sg13g2_buf_1`` (218) or ``sg13g2_buf_2`` (9). Hold repair has put a delay
+cell (``sg13g2_dlygate4sd3_1``) at 83 of the deframer and scan inputs, ahead
+of their buffer, and the other inputs meet one ``sg13g2_buf_1`` (100),
+``sg13g2_buf_2`` (17), ``sg13g2_buf_4`` (5) or ``sg13g2_buf_8`` (3).
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, so the chip needs no synchronizer of its own.
@@ -292,8 +319,8 @@ denser straps over the SRAMs, and vertical TopMetal1 stripes, and those
 TopMetal1 stripes are the block's supply pins (the Supply pins table above).
 TopMetal2 belongs to the chip, and the block has no shapes on it. The chip's
 TopMetal2 straps feed the block where they cross the stripes. On the
-testbench workload the base of release-1.2 draws 65.7 mW at the typical
-corner, of which 14.2 mW is in the clock buffers and clock gates (sign-off's
+testbench workload the base of release-1.3 draws 65.5 mW at the typical
+corner, of which 14.4 mW is in the clock buffers and clock gates (sign-off's
 power report and ``make clock-power``).
 
 IR drop feed assumption
@@ -304,9 +331,9 @@ assume horizontal TopMetal2 straps 10 um wide, ``VDD`` and ``VSS``
 alternating 100 um apart, so each rail repeats every 200 um, centred on the
 block, with ``VSS`` lowest, and a via array at every crossing of a strap with
 a TopMetal1 stripe of its net. Sign-off holds the supply at those 416
-(``VDD``) and 424 (``VSS``) crossings. With that feed the block's worst static
-drop in the base of release-1.2 is 0.047% (0.559 mV) on ``VDD`` and 0.047%
-(0.566 mV) on ``VSS``. The chip's straps must cross the block at that pitch or
+(``VDD``) and 416 (``VSS``) crossings. With that feed the block's worst static
+drop in the base of release-1.3 is 0.048% (0.578 mV) on ``VDD`` and 0.045%
+(0.541 mV) on ``VSS``. The chip's straps must cross the block at that pitch or
 closer. The block uses under 0.1% of the 3% on either rail, and the rest is the
 chip's, for its straps, the vias down to the crossings, bumps and package,
 whose drop adds to the block's. The table of feed points is written by

@@ -187,3 +187,90 @@ specification's limits:
 The frozen check counts 15 hold buffers against the report's 11. The report
 follows the resizer's own hold buffers only, and the other four were not
 traced in this run.
+
+The four, traced
+~~~~~~~~~~~~~~~~
+
+For release 1.3 ``make eco-hold-report`` counts as the frozen check does:
+every new cell named ``hold*`` and every new delay cell, followed through
+further buffers to a register, SRAM or output-port pin, with the round that
+added it (from the first round's instance list, ``build/eco/area/9_eco1.tsv``).
+The ECO of release 1.2 was run again with the scripts of commit 482cd20 (those
+of 665e820 and the report's fix) on the release-1.2 base rebuilt from b74c715,
+whose cells equal the release's to the square micron (runs/area.rst); its
+flow report read the release's +0.123 ns of setup. The new report on it:
+
+.. code-block:: text
+
+   buffer        endpoint                                  setup base  setup eco  round
+   fanout16812   clkgate_core_clk_25/GATE                  4.770       4.956      1
+   fanout16815   clkgate_core_clk_32/GATE                  4.843       5.428      1
+   fanout16823   clkgate_core_clk_14/SCE                   inf         inf        1
+   fanout16825   clkgate_core_clk_11/SCE                   inf         inf        1
+   hold16852 .. hold16861 (10)                                                    1
+   hold16877     s0_data[11]$_DFF_P_/D                     3.717       3.182      2
+   eco-hold-report: 15 hold buffers added by the ECO (14 in round 1, 1 in round 2),
+   0 of their endpoints with negative setup slack at slow
+
+The resizer inserted 10 hold buffers in round 1 and 1 in round 2 (RSZ-0032 in
+each round's log), the 11 of the release record. The other four are not hold
+buffers: they are ``sg13g2_dlygate4sd3_1`` cells that round 1's electrical
+repair (``repair_design``, 3 fanout violations among 273 slew violations at
+the ECO's 1.0 ns limit) inserted as fanout buffers on branches of the enable
+nets into four clock gates. The ECO's repairs have sizes 1 and 2 of the buffer
+set as dont_use (flow/incremental.tcl), and the resizer took the delay cell as
+the smallest buffer left. The frozen check counts any new delay cell as a hold
+buffer, so its 15 stands, and the report now gives the same count with each
+cell's origin.
+
+Release 1.3
+-----------
+
+The ECO ran again on the base of run release-1.3, with the routed repairs of
+commit 8b0d221, which leave delay cells to hold repair alone. The base ended
+at +0.012 ns of hold at 40 ps of uncertainty; the ECO read it at -0.008 ns
+with 60 ps and +0.072 ns of setup at slow. At the 1.0 ns transition limit its
+first round found 527 slow edges and inserted 123 buffers in 240 nets (the
+second round 35 and 12), and it added 4 hold buffers in round 1 and 1 in
+round 2 (RSZ-0032). After both rounds the ECO's flow report reads +0.238 ns
+of setup at slow and +0.012 ns of hold at fast.
+
+``make eco-hold-report`` ran to its end in the release run:
+
+.. code-block:: text
+
+   buffer      endpoint                                  setup base  setup eco  round
+   hold19205   u_lane1.entry1_q[24]$_DFF_P_/SCD          7.595       6.949      1
+   hold19206   u_lane0.u_bitmap_rev.u_sram/A_DIN[15]     9.295       8.669      1
+   hold19207   _32466_/B                                 7.459       6.658      1
+   hold19208   _32452_/B                                 7.327       6.641      1
+   hold19227   _32472_/B                                 7.519       6.887      2
+
+   kind                         buffers   least setup, ECO largest setup cost
+   scan data inputs (SCD)             1           6.949 ns           0.646 ns
+   SRAM inputs                        1           8.669 ns           0.626 ns
+   other pins                         3           6.641 ns           0.801 ns
+   eco-hold-report: 5 hold buffers added by the ECO (4 in round 1, 1 in round 2),
+   0 of their endpoints with negative setup slack at slow
+
+None lands on the north-pin registers this time; each keeps over 6.6 ns of
+setup at slow. ``make eco-frozen``:
+
+.. code-block:: text
+
+   standard cells in the base            36328
+   added                                   204
+     of them antenna diodes                 58
+   resized                                 464
+   moved                                   206
+   touched                                 668    1.84%      4%
+   hold buffers added                        5
+   hold buffer area (um2)                 81.6    0.01%    <10%
+   standard-cell area (um2)           707164.2
+   eco-frozen: passed
+
+The frozen check and the report agree at 5. The ECO touched twice as many
+cells as in release 1.2 (1.84% against 0.92%). Its first round found 527
+edges over the 1.0 ns limit, against 273 on the base of release 1.2; the
+drivers that the area recovery sized down are the likely cause, which was
+not traced further.

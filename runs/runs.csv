@@ -43,3 +43,29 @@ release-1.2a,final (base; sign-off FAIL on clock slew at typical; 168 ps on 32 p
 release-1.2a,ECO (sign-off stopped after the base failed),0.108,0.000,0.022,,,
 release-1.2,final (base; sign-off PASS; register skew 0.248 ns),0.130,0.000,0.013,0,0,2149273
 release-1.2,ECO (sign-off PASS),0.123,0.000,0.017,0,0,
+area-reference,clock tree (release 1.2 rebuilt from b74c715),0.084,0.000,0.051,,,2135917
+area-reference,global route (release 1.2 rebuilt),-0.030,-0.059,-0.005,0,,2146524
+area-reference,final (release 1.2 rebuilt; 718371.8 um2 of cells),0.130,0.000,0.013,0,,2149273
+expA,clock tree (global placement repair virtual),-1.120,-7.995,0.051,,,2134578
+expB,clock tree (global placement repair kept below overflow 0.3),-1.227,-5.372,0.045,,,2147419
+expC,clock tree (scan_en held out of global placement repair; tie groups),-0.770,-4.440,0.044,,,2132457
+expD,clock tree (expC; size-2 port and SRAM buffers; area recovery),-0.616,-3.986,0.056,,,2118777
+expE,clock tree (expD; rebuffer chains removed),0.046,0.000,0.056,,,2118238
+expE,global route,-0.223,-1.437,0.002,0,,2136496
+expF,clock tree (expE; electrical repair after recovery),0.055,0.000,0.051,,,2123630
+expF,global route,-0.294,-2.211,0.041,0,,2136117
+expF,post-route start (extracted),-0.322,-2.214,0.009,,,
+expF,final (release 1.2 outline; 709167.3 um2 of cells),0.084,0.000,0.012,,,2140068
+expG,clock tree (expD placement; chain removal; no recovery),0.133,0.000,0.054,,,2126014
+expG,global route,-0.272,-1.620,-0.004,0,,2141899
+expH,clock tree (reference global placement; scan_en tree removed after it; ties; size-2 buffers; chain removal; recovery),0.083,0.000,0.049,,,2116179
+expH,global route (695880.5 um2 of cells),-0.113,-0.362,0.048,0,,2126782
+expI,global route of the release 1.3 outline with a soft blockage at the bank channel exits (stopped: 24 overflow),,,,24,,
+r12-eco-rebuilt,ECO of the rebuilt release 1.2 base (flow report; 15 delay cells and hold buffers: 11 hold + 4 fanout delay cells),0.123,0.000,0.013,,,
+fixtest,final (post-route stage of release-1.3b run again from its 9_clock with commit 8b0d221),0.072,0.000,0.012,,,
+release-1.3b,final (base; commit eec95a1; setup missed on 12 u_rewrite.out_data registers; sign-off stopped),-0.344,-2.264,0.012,,,
+release9,power grid (commit 8bf8253; stopped: PDN-0179 on the new outline),,,,,,
+release9,global route (commit bc82d0f; stopped: 42 overflow after the first route; GRT-0116),,,,42,,
+release-1.3,global route (base),0.027,0.000,0.046,0,,
+release-1.3,final (base; sign-off PASS; 701388.98 um2 of cells; register skew 0.297 ns),0.072,0.000,0.012,0,0,2132290
+release-1.3,ECO (sign-off PASS),0.238,0.000,0.012,0,0,2138065
