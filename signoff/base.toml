@@ -1,4 +1,5 @@
 # Base stepping: the frozen flow's own databases and constraints
+design = "design.json"
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/9_final.odb"

@@ -1,4 +1,5 @@
 # ECO stepping: the routed base database, repaired by a scripted ECO stage
+design = "design.json"
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/eco/9_final.odb"
