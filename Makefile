@@ -57,7 +57,7 @@ $(BUILD)/3_scan.odb: flow/scan.tcl $(FLOW_COMMON) $(BUILD)/2_floorplan.odb
 $(BUILD)/4_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/3_scan.odb
 	$(OPENROAD) -log $(BUILD)/logs/4_pdn.log flow/pdn.tcl > /dev/null
 
-$(BUILD)/5_global.odb: flow/global_place.tcl flow/scan_chains.tcl $(FLOW_COMMON) $(BUILD)/4_pdn.odb
+$(BUILD)/5_global.odb: flow/global_place.tcl flow/spares.tcl flow/scan_chains.tcl $(FLOW_COMMON) $(BUILD)/4_pdn.odb
 	$(OPENROAD) -log $(BUILD)/logs/5_global.log flow/global_place.tcl > /dev/null
 
 $(BUILD)/6_placed.odb: flow/detail_place.tcl $(FLOW_COMMON) $(BUILD)/5_global.odb

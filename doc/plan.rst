@@ -170,6 +170,15 @@ miss         0                                 1
 
 The port's defaults come from ``PORT_CFG``.
 
+In the ``fix`` revision only, link management never hits. A Q.922 frame with
+a two-octet address (format 0) whose DLCI is 0 or 1023 is a miss even when the
+table holds its key, is never marked, and counts in ``FRAMES`` and
+``MISSES``. Each lookup lane detects it by ``key[24:23]`` equal to 0 and
+``key[9:0]`` all zeros or all ones, and clears its probe flag at the stage 4
+register while the banks are read as usual. Three- and four-octet addresses,
+Cisco-HDLC frames and host table commands are unchanged, and the ``base`` and
+``eco`` revisions look these frames up as before.
+
 Congestion marking
 ~~~~~~~~~~~~~~~~~~
 
@@ -532,3 +541,80 @@ widths, so they follow the new core: the die is 41.28 um narrower and
 26.46 um lower, and the north pin pitch follows the die width
 (doc/integration.rst has the tables of release 1.3).
 
+
+Spare cells of release 1.4
+--------------------------
+
+The base carries clusters of spare cells from release 1.4 on, so that a logic
+change after tapeout can be made in metal and vias alone. flow/spares.tcl
+creates them after global placement, places them by query on the placed
+logic, and joins the spare flops to the scan chains with the other flops.
+Detailed placement then legalizes them and fixes them in place, before the
+clock tree is built. No later stage, repair or ECO moves or resizes them.
+
+Each cluster holds the cells below. Every second cluster also holds a scan
+flop.
+
+=============================  =====  ===================================
+cell                           count  use in a change
+=============================  =====  ===================================
+``sg13g2_nand2_1``             2      NAND, or AND with an inverter
+``sg13g2_nor2_1``              2      NOR, or OR with an inverter
+``sg13g2_inv_1``               2      inversion, a short delay
+``sg13g2_a21oi_1``             1      AOI21, or a NAND2 with B1 low
+``sg13g2_o21ai_1``             1      OAI21, or a NOR2 with B1 high
+``sg13g2_mux2_1``              1      select, or an AND2 with A0 low
+``sg13g2_xor2_1``              1      compare
+``sg13g2_buf_4``               1      drives a net longer than a gate's
+                                      reach
+``sg13g2_tielo``               2      inputs of the NAND, NOR, AOI21,
+                                      OAI21 and inverters
+``sg13g2_tiehi``               1      inputs of the mux, XOR and buffer
+``sg13g2_sdfrbpq_1``           1 in   a register
+                               two
+=============================  =====  ===================================
+
+Every gate input is tied and every output is left open. The kit's Liberty
+gives every pin a fanout limit of 8, and the 22 gate inputs of a cluster
+need three tie cells, two low and one high, with eight loads at most each.
+The spare flop takes its D pin from its own Q, its clock from the
+``core_clk`` root, so that the tree takes it as an ordinary sink, and its
+asynchronous reset from the synchronized core reset. It is then timed like
+any register and starts known. With a tied D pin it would have no clocked
+arrival at D. The placed trial exp14a found no such endpoint reported by the
+CI flow checks either way, and the flops keep their own state all the same.
+
+Reach
+~~~~~
+
+A spare gate joins logic that may be some distance away, and the production
+stepping holds every edge to 1.0 ns at the slow corner. The weakest spare
+output of size 1, the OAI21's rise, reaches 1.0 ns at 63 fF with a 0.64 ns
+input edge (NOR2 75 fF, AOI21 74 fF, NAND2 105 fF, inverter 154 fF, from the
+slow corner's Liberty). The flow's signal wire has 0.194 fF per um at slow
+(0.173 fF per um and the corner's 1.12), so with two gate inputs of about
+3 fF a size-1 spare drives about 300 um of route. A cluster grid of 300 um
+pitch leaves every point within 300 um of a cluster along the routing
+directions, and a longer net goes through the cluster's size-4 buffer, which
+reaches 1.0 ns at 630 fF.
+
+Sites
+~~~~~
+
+The sites follow the logic that a change is likely to touch, in this order.
+A site inside an SRAM's 20 um halo or a channel blockage is dropped.
+
+* Six sites in a ring of 60 by 45 um and 100 um around the centre of each
+  lookup lane's stage 3 key register (``s2_key``), and two 40 um either side
+  of its ``probe_s4`` flop. A change of about 21 gates in one lane finds
+  eighteen NAND-type and eighteen NOR-type gates within about 100 um of the key bits.
+* One site at the mouth of each bank and bitmap channel, on the side that
+  faces the middle of the core, where the channel nets meet the lane logic.
+* A row along the north edge band, 60 um inside the core, at half the grid
+  pitch, where the word path from the ``in_`` pins is densest.
+* A 300 um grid over the rest of the core, without a site within 150 um of
+  one placed above.
+
+Each cluster is laid in two short rows about its site and legalized with the
+rest of the block. The count, area and placement picture of the built base
+are in runs/spares.rst.

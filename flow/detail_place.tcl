@@ -151,6 +151,16 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Spares are fixed before the tree, so that no later stage or ECO moves them
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr spares
+    }
+}
+puts "spare cells fixed: $spares"
+
 estimate_parasitics -placement
 
 # Cells added since the grid join the supplies

@@ -36,6 +36,8 @@ if {[llength $scan_en_buffers]} {
 }
 puts "scan enable buffers removed: [llength $scan_en_buffers]"
 
+# Spares join the chains with the other flops
+source flow/spares.tcl
 source flow/scan_chains.tcl
 
 estimate_parasitics -placement

@@ -78,6 +78,8 @@ def counted(cell):
 def added_cause(stage, name, master, source):
     """What a cell is, by the stage that added it, its name, its master and,
     for a buffer, the source that it carries in the final database."""
+    if name.startswith("spare_"):
+        return "spare cells"
     if master == "sg13g2_antennanp":
         return "antenna diodes"
     if master.startswith("sg13g2_tie"):
@@ -173,6 +175,9 @@ def main():
         for cause, (count, area) in sorted(table, key=lambda row: -row[1][1]):
             out.write(f"{cause}\t{count}\t{area:.1f}\t{100 * area / total:.2f}\n")
         out.write(f"total\t{sum(1 for c in final.values() if counted(c))}\t{total:.1f}\t100.00\n")
+        spares = rows.get("spare cells", [0, 0.0])[1]
+        out.write(f"# standard cells other than spares: {total - spares:.1f} um2, spares {spares:.1f} um2 "
+                  f"({100 * spares / total:.2f}%)\n")
         for stage, (count, area) in removed.items():
             out.write(f"# removed by {stage}: {count} cells, {area:.1f} um2\n")
     print(f"area-breakdown: {total:.1f} um2 in {len(rows) + len(resize)} causes, written to {sys.argv[2]}")
