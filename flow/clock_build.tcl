@@ -437,6 +437,15 @@ proc leaf_means {root} {
     return $means
 }
 
+# Leaf means and their median, the trim's target
+proc leaf_target {root estimate} {
+    if {$estimate} {
+        estimate_parasitics -placement
+    }
+    set means [leaf_means $root]
+    return [list $means [median [dict values $means]]]
+}
+
 proc median {values} {
     set values [lsort -real $values]
     return [lindex $values [expr {[llength $values] / 2}]]
@@ -464,11 +473,7 @@ proc driver_of {inst} {
 
 proc trim_clock {root tolerance {estimate 1} {levels {tap branch leaf}}} {
     foreach level $levels {
-        if {$estimate} {
-            estimate_parasitics -placement
-        }
-        set means [leaf_means $root]
-        set target [median [dict values $means]]
+        lassign [leaf_target $root $estimate] means target
 
         # Group the leaves under the instance that this level sizes
         set groups [dict create]
@@ -506,6 +511,50 @@ proc trim_clock {root tolerance {estimate 1} {levels {tap branch leaf}}} {
     if {$estimate} {
         estimate_parasitics -placement
     }
+}
+
+# Branches that stay early with every cell at the smallest size. The trim
+# can only slow a branch by sizing down, so a branch of one or two leaves on
+# a short trunk path stays early: in release 1.3 such a branch of eight
+# registers came 0.19 ns under the median and set the skew. A branch whose
+# mean is more than margin under the median gets a copy of its branch
+# buffer behind it, when that stage's delay keeps it under the median plus
+# half the margin. It runs after the edge repair, which sizes such branches
+# up again.
+proc deepen_early_branches {root margin {estimate 1}} {
+    lassign [leaf_target $root $estimate] means target
+    set branches [dict create]
+    dict for {leaf mean} $means {
+        dict lappend branches [driver_of $leaf] $leaf
+    }
+    set added 0
+    dict for {branch leaves} $branches {
+        if {![string match clkg_* [$branch getName]]} {
+            continue
+        }
+        set total 0.0
+        set stage 0.0
+        foreach leaf $leaves {
+            set total [expr {$total + [dict get $means $leaf]}]
+            set stage [expr {max($stage, [get_property [get_pins [$leaf getName]/A] arrival_max_rise])}]
+        }
+        set mean [expr {$total / [llength $leaves]}]
+        set stage [expr {$stage - [get_property [get_pins [$branch getName]/A] arrival_max_rise]}]
+        if {$mean > $target - $margin || $mean + $stage > $target + $margin / 2} {
+            continue
+        }
+        set net [[$branch findITerm X] getNet]
+        lassign [$branch getLocation] x y
+        set tag [string range [$branch getName] 5 end]
+        insert_buffer -buffer_cell [[$branch getMaster] getName] -net [get_nets [$net getName]] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name clkdeep_$tag -net_name clkdeep_net_$tag
+        incr added
+    }
+    if {$estimate} {
+        estimate_parasitics -placement
+    }
+    puts [format "clock deepen %s: median %.3f ns, %d branches given a stage" $root $target $added]
 }
 
 # Root buffer at a clock pin
@@ -554,7 +603,7 @@ proc trim_clock_rounds {root tolerance estimate levels rounds} {
             set best $spread
             set masters [dict create]
             foreach inst [[ord::get_db_block] getInsts] {
-                if {[regexp {^clk(trunk|g|leaf|free)_} [$inst getName]]} {
+                if {[regexp {^clk(trunk|g|leaf|free|deep)_} [$inst getName]]} {
                     dict set masters $inst [[$inst getMaster] getName]
                 }
             }
@@ -579,7 +628,7 @@ proc repair_clock_edges {limit estimate} {
     for {set round 0} {$round < 3} {incr round} {
         set resized 0
         foreach inst [[ord::get_db_block] getInsts] {
-            if {![regexp {^clk(trunk|g|leaf|free|sram)_} [$inst getName]]} {
+            if {![regexp {^clk(trunk|g|leaf|free|deep|sram)_} [$inst getName]]} {
                 continue
             }
             set edge 0.0

@@ -31,9 +31,19 @@ clock_tree_synthesis -clk_nets qm_clk \
 set_propagated_clock [all_clocks]
 buffer_clock_root qm_clk
 
+# Spare flops are held once the tree has taken them as sinks. Marked any
+# earlier, they would stop the tree from moving their clock pins.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Trim by sizing
 report_clock_spread core_clk
 trim_clock_rounds core_clk 0.025 1 {node tap branch leaf} 4
+repair_clock_edges 0.2 1
+deepen_early_branches core_clk 0.1
 repair_clock_edges 0.2 1
 detailed_placement
 estimate_parasitics -placement
@@ -72,9 +82,10 @@ repair_setup
 # trial, so the electrical repair runs again first. The clock tree is
 # trimmed already and keeps its sizes: in trial expH the recovery took
 # 1,228 um2 out of its buffers.
-set clock_cells [get_cells {clkroot* clktrunk* clkg_* clkleaf* clkfree* clksram* clkbuf*}]
+set clock_cells [get_cells {clkroot* clktrunk* clkg_* clkleaf* clkfree* clkdeep* clksram* clkbuf*}]
 set_dont_touch $clock_cells
-repair_timing -recover_power 100 -verbose
+# the production edge limit, and the design's own of constraints/func.sdc
+recover_area 1.0 1.5
 unset_dont_touch $clock_cells
 repair_design -slew_margin 10 -cap_margin 10
 repair_setup

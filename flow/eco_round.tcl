@@ -29,7 +29,7 @@ stage_reports eco${round}_before
 # The clock tree is frozen, so its buffers keep their masters. The clock
 # gates have one size, and a dont_touch on them would stop the buffering of
 # the scan enable net that reaches their SCE pins (RSZ-3006).
-set_dont_touch [get_cells {clkroot* clktrunk* clkg_* clkleaf* clkfree* clksram* clkbuf*}]
+set_dont_touch [get_cells {clkroot* clktrunk* clkg_* clkleaf* clkfree* clkdeep* clksram* clkbuf*}]
 
 # Setup keeps 20 ps, and hold gets 10 ps over the new 60 ps uncertainty
 repair_routed eco$round 0.02 0.01

@@ -55,3 +55,64 @@ proc remove_rebuffer_chains {min_run} {
     puts "rebuffer chains: $runs runs of $min_run or more, [llength $names] buffers removed"
     return [llength $names]
 }
+
+# Drivers of the nets whose edges are over limit at the slow corner. The
+# limit is set for the report alone and then put back to the design's.
+proc slow_edge_drivers {limit design_limit} {
+    set_max_transition $limit [current_design]
+    with_output_to_variable report {
+        report_check_types -max_slew -violators
+    }
+    set_max_transition $design_limit [current_design]
+    set drivers [dict create]
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net eq ""} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] eq "output"} {
+                dict set drivers [get_full_name [$pin instance]] 1
+            }
+        }
+    }
+    return [dict keys $drivers]
+}
+
+# Area recovery that keeps edges under the production limit. The recovery
+# sizes drivers down without regard to the slew limit, and in the first
+# release 1.4 trial it took the edges over 1.0 ns at the tree stage from 267
+# to 1,043, which the production ECO then had to repair. A driver that the
+# recovery sized down onto such an edge gets its old size back.
+proc recover_area {limit design_limit} {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    set slow_before [llength [slow_edge_drivers $limit $design_limit]]
+    repair_timing -recover_power 100 -verbose
+    for {set round 0} {$round < 3} {incr round} {
+        set restored 0
+        foreach name [slow_edge_drivers $limit $design_limit] {
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst eq "NULL" || ![dict exists $before $name]} {
+                continue
+            }
+            set old [dict get $before $name]
+            if {[[$inst getMaster] getName] ne $old} {
+                $inst swapMaster [[ord::get_db] findMaster $old]
+                incr restored
+            }
+        }
+        estimate_parasitics -placement
+        puts "area recovery round $round: $restored drivers restored"
+        if {!$restored} {
+            break
+        }
+    }
+    set slow_after [llength [slow_edge_drivers $limit $design_limit]]
+    puts "area recovery: drivers on edges over $limit ns, $slow_before before and $slow_after after"
+}
