@@ -66,6 +66,33 @@ completes first in that word (lowest byte lane), channel 1 the second.
 Channel 1 is never valid without channel 0. Each port's descriptors come in
 frame order. When ``descN_valid`` is 0 the channel's other outputs are 0.
 
+Link management in the fix revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Link management runs on DLCI 0 (ITU-T Q.933 Annex A and ANSI T1.617 Annex D)
+and on DLCI 1023 (the consortium LMI), and its frames must reach the port's
+default queue even when the table holds an entry with their key by mistake.
+In the ``fix`` revision, a Q.922 frame with a two-octet address whose DLCI is
+0 or 1023 therefore never hits. It leaves with ``descN_miss`` at 1 and the
+port's default queue and class, is never marked, so its octet 2 and FCS leave
+as they came, and counts in ``FRAMES`` and ``MISSES`` like any other miss. A
+matching entry with bad parity does not count in ``PARITY_ERRORS`` either,
+because the frame leaves the lookup before the compare.
+
+=====================================  ====================  ==================
+frame                                  ``fix``               ``base``, ``eco``
+=====================================  ====================  ==================
+Q.922, two octets, DLCI 0 or 1023      miss, never marked    looked up
+Q.922, two octets, any other DLCI      looked up             looked up
+Q.922, three or four octets            looked up             looked up
+Cisco-HDLC, any type                   looked up             looked up
+=====================================  ====================  ==================
+
+Host table commands are the same in every revision, so an entry with such a
+key can still be written and read. The ``base`` and ``eco`` revisions, the
+first and the production stepping, look these frames up like any other and
+can hit and mark them.
+
 Congestion updates
 ~~~~~~~~~~~~~~~~~~
 

@@ -217,6 +217,81 @@ completes in a word either ends in that word or fills all 16 lanes, so its
 window always completes there too. It can be excluded with a written reason
 in ``[[coverage.exclude]]``, which gives 100% of branches.
 
+Fix revision
+------------
+
+The ``fix`` revision adds one rule to the function, link management on
+two-octet DLCI 0 and 1023 (interface document, "Link management in the fix
+revision"). Its RTL and testbench are the frozen ones with the patches of eco/
+applied to copies in build/fix/src (``make fix-sources``), and
+``make ci-fix`` runs the bench, coverage and mutants on those copies through
+eco/fix_design.json. The patched model never lets such a frame hit, so the
+random traffic of every run is also predicted with the rule.
+
+The directed cases are part of the ``formats`` run, after the mode changes,
+so they run with seeds 1 and 3 and the bench keeps its twelve runs. They
+cover finding 15 of the release 1.4 review, and the run prints its
+``REVIEW`` line. Every circuit below has a table entry whose forward and
+reverse queues are congested, with both marking enables set.
+
+=====================================  =====================================
+case                                   expected
+=====================================  =====================================
+two-octet DLCI 0 and 1023, ports 0     miss with the port's default queue
+and 3                                  and class, octet 2 and FCS unchanged
+the same with FECN, BECN or both       the bits leave as they came, FCS
+already set, and with the address      unchanged
+split over two words
+two-octet DLCI 1 and 1022, and every   hit and marked
+DLCI one bit away from 0 or 1023
+three- and four-octet DLCI 0 and       hit and marked
+1023, ports 0, 1 and 3
+Cisco-HDLC types 0x0000, 0x03FF,       hit, never marked
+0x0800 and 0xFFFF, port 2
+two-octet DLCI 1023 on port 1 whose    miss, no ``PARITY_ERRORS`` count
+only entry has bad parity
+table write and read of the port 0     ``OK``, data as written
+DLCI 0 entry
+=====================================  =====================================
+
+Every ordered pair of a port's circuits is sent as two short frames that
+start in one word, so each circuit is looked up on lookup lane 0 and on lookup
+lane 1. Each neighbour of 0 and 1023 shares a word with DLCI 0 or 1023, once
+on each lane. Besides the model's check of every word and descriptor, the run
+reads ``FRAMES``, ``MISSES`` and ``MARKED_FRAMES`` of every port before and
+after the cases and checks each increase against its own count (205, 73 and
+132 on ports 0 and 3).
+
+``make fix-bench-fault`` builds the patched testbench against the frozen RTL,
+in which link-management frames still hit, and expects ``formats`` to fail.
+It fails with 891 errors, the first descriptor error being
+``desc0 port 0 queue 2d2 class 2 miss 0, expected frame 245: 0 f00 1 1``.
+
+``signoff run signoff/sorong_pcl.toml -D variant=fix --only
+design,bench,mutants,coverage`` gives these results on the patched copies.
+
+===========================  ==========  ==================================
+figure                       bar         result
+===========================  ==========  ==================================
+bench                        12 runs     12 pass
+mutants, all modules         26 of 30    30 of 30 (3 proved equivalent, 2
+                                         set aside by rule)
+mutants, control logic       14 of 20    19 of 20, survivor 91 as above
+line coverage                90%         100%, 765 of 765
+branch coverage              90%         99.6%, 223 of 224
+===========================  ==========  ==================================
+
+The detection is one continuous assignment, so line coverage does not count
+it, and the draw of mutants did not fall on it. We therefore edited a copy of
+it by hand in twelve ways and ran ``formats`` with both seeds against each:
+each of its three constants changed (the format value in two ways), either
+format bit ignored, a format bit taken from the port field, a DLCI bit ignored
+in either compare or taken from key bit 10, the OR made an AND, and the result
+inverted. Every edit failed both seeds. A DLCI bit ignored in a compare is
+caught only by the neighbours of 0 and 1023, with 16 to 18 errors. The
+gate-level runs of the fix's netlists belong to its whole sign-off and are not
+part of these results.
+
 Not checked
 -----------
 
