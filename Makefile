@@ -22,8 +22,8 @@ FLOW_COMMON := flow/common.tcl constraints/func.sdc
 
 .PHONY: all synth floorplan scan pdn global place cts groute droute clock-balance post final gds views signoff own-checks eco-size clock-report eco signoff-eco \
 	clock-report-fault clock-cells clock-cells-fault clock-power clock-power-fault \
-	signoff-base eco-views eco-own-checks eco-hold-report utilization utilization-fault area-breakdown \
-	ci ci-flow ci-signoff early check-floorplan check-floorplan-fault placed-image routed-image clean-flow
+	signoff-base eco-views eco-own-checks eco-hold-report slow-edge-trace utilization utilization-fault area-breakdown \
+	ci ci-flow ci-signoff early check-floorplan check-floorplan-fault placed-image routed-image spares-image clean-flow
 
 all: gds views
 
@@ -282,6 +282,12 @@ eco-hold-report: flow/eco_hold_report.tcl scripts/area_dump.tcl
 		$(OPENROAD) -log $(ECO_BUILD)/logs/eco_hold_report_base.log flow/eco_hold_report.tcl > /dev/null
 	tail -1 $(ECO_BUILD)/reports/eco_hold_setup.txt
 
+# Drivers of the ECO's first-round slow edges, by what the base's stages did
+# to their sizes. A report: it judges no figure.
+slow-edge-trace: scripts/slow_edge_trace.py
+	python3 scripts/slow_edge_trace.py $(ECO_BUILD)/reports/eco1_before_electrical.txt $(BUILD)/9_final.v \
+		$(BUILD)/area | tee $(ECO_BUILD)/reports/slow_edge_trace.txt
+
 # The ECO's own checks: its frozen SRAMs and grid, and the scan shift on its netlist
 eco-own-checks: eco
 	status=0; $(MAKE) eco-frozen eco-frozen-fault eco-hold-report || status=1; \
@@ -302,6 +308,8 @@ signoff-eco: eco eco-views
 include scripts/checks.mk
 include scripts/eco_checks.mk
 include scripts/integration.mk
+include scripts/fix_function.mk
+include scripts/fix_layout.mk
 
 own-checks: scan-shift scan-shift-fault sram-pin-reset sram-pin-reset-fault reset-sim reset-sim-fault \
 	reset-sim-routed reset-sim-routed-fault utilization utilization-fault clock-report clock-report-fault \
@@ -316,14 +324,15 @@ signoff-base: gds views
 # The whole runs write their figures to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record -j 8
 
-# Both revisions are judged even when one fails, and the run fails when
-# either does. The base's sign-off and the ECO go side by side.
+# Every revision is judged even when another fails, and the run fails when
+# any does. The base's sign-off and the ECO go side by side, and the fix
+# starts from the finished ECO.
 signoff:
-	$(MAKE) -k -j 2 signoff-base signoff-eco
+	$(MAKE) -k -j 3 signoff-base signoff-eco signoff-fix
 
 # CI: the flow through global placement and its checks
-ci: ci-signoff ci-flow early check-floorplan check-floorplan-fault
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-signoff ci-flow early check-floorplan check-floorplan-fault ci-fix fix-bench-fault
+	@echo "ci: 7 passed, 0 failed"
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4
@@ -358,6 +367,11 @@ placed-image: $(BUILD)/6_placed.odb flow/image.tcl
 
 routed-image: $(BUILD)/9_final.odb flow/image.tcl
 	STAGE=9_final IMAGE=runs/routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/logs/image_routed.log flow/image.tcl > /dev/null
+
+# The spare clusters of the routed base, marked on its cell density
+spares-image: $(BUILD)/9_final.odb flow/spares_image.tcl scripts/layout_png.py
+	STAGE=9_final BOXES=$(BUILD)/reports/spare_boxes.tsv $(OPENROAD) -log $(BUILD)/logs/spares_image.log flow/spares_image.tcl > /dev/null
+	python3 scripts/layout_png.py $(BUILD)/reports/spare_boxes.tsv runs/spares.png
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -101,3 +101,42 @@ A second reading of the plan against the requirements found four more cases.
                lookup, so the descriptor has   the normal slot, unmarked and       four octets
                no defined result.              counted.
 ===  ========  ==============================  ==================================  ==========================
+
+Release 1.4 review
+------------------
+
+A reading of the spare-cell plan and the metal-only fix against the
+requirements found four faults. They keep the numbers 13 to 16 of that
+reading, which are not those of the second review above. The plan was
+changed for each.
+
+===  ========  ==============================  ==================================  ==========================
+#    severity  failing case                    fix                                 covered by
+===  ========  ==============================  ==================================  ==========================
+13   medium    The ECO's incremental stage     The fix starts from the finished    sign-off of ``fix``:
+               takes the fillers out and puts  production database with its        frozen ``base_layers``,
+               them back. Run again for the    fillers, and its stage never        cells added, removed,
+               fix, it fails ``base_layers``,  removes or places a filler.         moved and resized all 0
+               or leaves gaps.
+14   medium    A spare scan flop with a tied   The spare flop takes D from its     CI flow checks on trial
+               D pin has no clocked arrival    own Q and its reset from the        exp14a with tied D pins
+               at D and can show as an         synchronized core reset.            (none reported) and on
+               unconstrained endpoint.                                             the base; the routed
+                                                                                   reset simulation
+15   medium    The changed revision misses     ``eco`` stays the delivered         sign-off of ``base``,
+               and leaves unmarked a frame     production stepping, proved equal   ``eco`` and ``fix``; the
+               that ``eco`` hits and marks,    to the base. ``fix`` is a further   patched bench's directed
+               so it cannot be called the      metal-only revision, proved equal   cases
+               production stepping.            to the patched RTL.
+16   medium    The change is about 21 gates    The cluster grid follows the reach  sign-off timing and slew
+               a lane, and at a 230 um pitch   of a size-1 spare (300 um), with    of ``fix``; runs/fix.rst
+               a size-1 spare drives 84 fF at  clusters round each lane's stage    (each new net's length,
+               1.08 ns, over the 1.0 ns        3 logic and spare buffers for       load and edge, and the
+               limit. The change also loads    longer nets. The bank address and   bank pins before and
+               the bank address and enable     enable pins are timed again at      after)
+               nets.                           both corners.
+===  ========  ==============================  ==================================  ==========================
+
+A metal-only change cannot add antenna diodes either, so the fix closes
+antennas on its new wires by routing. Sign-off's antenna check and DRC of
+``fix`` cover it.
