@@ -288,9 +288,9 @@ slow-edge-trace: scripts/slow_edge_trace.py
 	python3 scripts/slow_edge_trace.py $(ECO_BUILD)/reports/eco1_before_electrical.txt $(BUILD)/9_final.v \
 		$(BUILD)/area | tee $(ECO_BUILD)/reports/slow_edge_trace.txt
 
-# The ECO's own checks: its frozen SRAMs and grid, and the scan shift on its netlist
+# The ECO's own checks: its frozen SRAMs, grid and spares, and the scan shift on its netlist
 eco-own-checks: eco
-	status=0; $(MAKE) eco-frozen eco-frozen-fault eco-hold-report || status=1; \
+	status=0; $(MAKE) eco-frozen eco-frozen-fault spares-frozen eco-hold-report || status=1; \
 	$(MAKE) scan-shift NETLIST=$(ECO_BUILD)/9_final.v CHECKS=build/checks/eco-scan || status=1; \
 	$(MAKE) reset-sim-routed RESET_SIM_ROUTED_NETLIST=$(ECO_BUILD)/9_final.v CHECKS=build/checks/eco-reset || status=1; \
 	$(MAKE) clock-report CLOCK_BUILD=$(ECO_BUILD) CLOCK_SDC_PREFIX=eco_ || status=1; \

@@ -4,11 +4,12 @@ set block [ord::get_db_block]
 
 # A copy that breaks every rule, to see the check fail: a delay cell and a
 # size-2 buffer ahead of nine register clock pins and one data pin. The new
-# names are not tree names, so only the trace can find them.
+# names are not tree names, so only the trace can find them. Spare flops are
+# do-not-touch and keep their pins.
 if {[info exists ::env(CLOCK_FAULT_DATABASE)]} {
     set registers {}
     foreach inst [$block getInsts] {
-        if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        if {[string match sg13g2_*df* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
             lappend registers $inst
         }
         if {[llength $registers] == 9} {

@@ -1,4 +1,5 @@
-# Boxes of a stage's SRAMs, cells and spare cells for scripts/layout_png.py
+# Boxes of a stage's SRAMs, cells and spare cells, used or not, for
+# scripts/layout_png.py
 source flow/common.tcl
 read_db $build/$::env(STAGE).odb
 set block [ord::get_db_block]
@@ -15,6 +16,12 @@ foreach inst [$block getInsts] {
         set kind sram
     } elseif {[string match spare_* [$inst getName]]} {
         set kind spare
+        foreach term [$inst getITerms] {
+            # a tie's net and a flop's own state net are the spare's own
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL" && ![string match spare_* [[$term getNet] getName]]} {
+                set kind used
+            }
+        }
     }
     set box [$inst getBBox]
     puts $handle "$kind\t[microns [$box xMin]]\t[microns [$box yMin]]\t[microns [$box xMax]]\t[microns [$box yMax]]"

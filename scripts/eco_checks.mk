@@ -32,3 +32,27 @@ eco-frozen-fault: scripts/check_frozen.tcl
 	grep -q '^eco-frozen: FAIL' $(ECO_CHECKS)/eco_frozen_fault.txt
 	rm $(ECO_CHECKS)/eco_fault.odb
 	@echo "eco-frozen-fault: the check failed on the moved SRAM, as it must"
+
+# Spare cells of the ECO against the base's. The check must fail on the fix,
+# which rewires some of them.
+SPARES_START ?= build/flow/9_final.odb
+SPARES_LATER ?= build/eco/9_final.odb
+
+.PHONY: spares-frozen spares-frozen-fault
+
+spares-frozen: scripts/spares_frozen.tcl
+	@mkdir -p $(ECO_CHECKS)/logs
+	rm -f $(ECO_CHECKS)/spares_frozen.txt
+	START_DATABASE=$(SPARES_START) LATER_DATABASE=$(SPARES_LATER) REPORT=$(ECO_CHECKS)/spares_frozen.txt \
+		$(OPENROAD) -log $(ECO_CHECKS)/logs/spares_frozen.log scripts/spares_frozen.tcl > /dev/null; \
+		status=$$?; head -2 $(ECO_CHECKS)/spares_frozen.txt; tail -1 $(ECO_CHECKS)/spares_frozen.txt || status=1; exit $$status
+
+spares-frozen-fault: scripts/spares_frozen.tcl
+	@mkdir -p $(ECO_CHECKS)/logs
+	rm -f $(ECO_CHECKS)/spares_frozen_fault.txt
+	! START_DATABASE=$(SPARES_LATER) LATER_DATABASE=build/fix/9_final.odb REPORT=$(ECO_CHECKS)/spares_frozen_fault.txt \
+		$(OPENROAD) -log $(ECO_CHECKS)/logs/spares_frozen_fault.log scripts/spares_frozen.tcl > /dev/null
+	head -2 $(ECO_CHECKS)/spares_frozen_fault.txt
+	grep -q '^FAIL: spare spare_.* changed' $(ECO_CHECKS)/spares_frozen_fault.txt
+	grep -q '^spares-frozen: FAIL' $(ECO_CHECKS)/spares_frozen_fault.txt
+	@echo "spares-frozen-fault: the check failed on the fix's rewired spares, as it must"

@@ -5,7 +5,7 @@ FIX_START ?= build/eco
 FIX_ENV = BUILD=$(FIX_BUILD) FIX_START=$(FIX_START) FLOW_SDC=constraints/eco_func.sdc
 FIX_RECORD_PARTS := eco_slow eco_fast fix_slow fix_fast
 
-.PHONY: fix fix-views fix-report fix-own-checks signoff-fix
+.PHONY: fix fix-views fix-report fix-own-checks fix-image signoff-fix
 
 fix: $(FIX_BUILD)/9_final.gds
 
@@ -40,11 +40,13 @@ fix-report: $(foreach part,$(FIX_RECORD_PARTS),$(FIX_BUILD)/reports/fix_record_$
 	$(FIX_ENV) ROLE=record $(OPENROAD) -log $(FIX_BUILD)/logs/fix_record.log flow/fix_report.tcl > /dev/null
 	cat $(FIX_BUILD)/reports/fix_record.txt
 
-# The scan shift and the routed reset simulation on the fix's netlist. The
-# fix moves scan data loads behind spare buffers where a key net has no
-# fanout left, so its chains are shifted again.
+# The spare check's fault run, which the fix's rewired spares fail, and the
+# scan shift and the routed reset simulation on the fix's netlist. The fix
+# moves scan data loads behind spare buffers where a key net has no fanout
+# left, so its chains are shifted again.
 fix-own-checks: fix
-	status=0; $(MAKE) scan-shift NETLIST=$(FIX_BUILD)/9_final.v CHECKS=build/checks/fix-scan || status=1; \
+	status=0; $(MAKE) spares-frozen-fault || status=1; \
+	$(MAKE) scan-shift NETLIST=$(FIX_BUILD)/9_final.v CHECKS=build/checks/fix-scan || status=1; \
 	$(MAKE) reset-sim-routed RESET_SIM_ROUTED_NETLIST=$(FIX_BUILD)/9_final.v CHECKS=build/checks/fix-reset || status=1; \
 	exit $$status
 
@@ -52,3 +54,10 @@ signoff-fix: fix fix-views fix-synth
 	status=0; $(MAKE) fix-report fix-own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=fix $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+# The fix's used spares and new wires over the cell density (runs/fix.png)
+fix-image: $(FIX_BUILD)/9_final.odb flow/spares_image.tcl scripts/def_wires.py scripts/layout_png.py
+	STAGE=9_final BUILD=$(FIX_BUILD) BOXES=$(FIX_BUILD)/reports/fix_boxes.tsv \
+		$(OPENROAD) -log $(FIX_BUILD)/logs/fix_image.log flow/spares_image.tcl > /dev/null
+	python3 scripts/def_wires.py $(FIX_BUILD)/9_final.def fix_lane >> $(FIX_BUILD)/reports/fix_boxes.tsv
+	python3 scripts/layout_png.py $(FIX_BUILD)/reports/fix_boxes.tsv runs/fix.png
