@@ -14,17 +14,42 @@ is specified in the Sorong-PCL interface document.
 Revisions and hand-off files
 ----------------------------
 
-Two revisions are built from the same RTL. The base stepping is the routed
-database of the frozen flow, and it ships for the package trial at the base
-limits. The production stepping (eco) is the same database after the scripted
-ECO, which repairs it for the foundry's revised margins (60 ps of hold
-uncertainty at both corners and a 1.0 ns maximum transition). The ECO adds,
-resizes and moves cells and routes their nets again, and its netlist is proved
-equivalent to the base. Its pins, outline and SRAM placement are those of the
-base, so the tables below hold for both revisions.
+Three revisions are built. The base stepping is the routed database of the
+frozen flow, and it ships for the package trial at the base limits. The
+production stepping (``eco``) is the same database after the scripted ECO,
+which repairs it for the foundry's revised margins (60 ps of hold uncertainty
+at both corners and a 1.0 ns maximum transition). The ECO adds, resizes and
+moves cells and routes their nets again, and its netlist is proved
+equivalent to the base. It is the stepping that is delivered, with the frozen
+function.
 
-The base views are written to build/flow/views by ``make views``, and the
-ECO's views, with the same names, to build/eco/views by ``make eco-views``.
+From release 1.4 the base carries spare cells (doc/plan.rst, "Spare cells of
+release 1.4"): 51 clusters of two-input gates, inverters, AOI21 and OAI21,
+muxes, XORs, size-4 buffers and tie cells, and 26 spare scan flops. They
+are fixed in place, their inputs are tied and their outputs open, and the
+ECO leaves every one of them as it is (``make spares-frozen``).
+
+The third revision, ``fix``, is the production stepping's metal-only
+successor, delivered when the link-management rule of the interface document
+is taken up ("Link management in the fix revision"). It starts from the
+finished production database, filler cells included, and rewires spare gates
+into each lookup lane. It changes only wires and vias on Metal1 to Metal5
+(Via1 to Via4): no cell is added, removed, moved or resized, and the base
+layers, the clock tree, the pins and their order, the outline and the
+TopMetal1 and TopVia1 grid are those of the production stepping, which
+sign-off's frozen check of the fix confirms. Its netlist is proved
+equivalent to the patched RTL.
+
+The pins, the outline and the SRAM placement did not move in release 1.4,
+and they are the same in all three revisions, so the tables below hold for
+each. ``make integration-tables`` wrote them from the base of run
+release-1.4, and they equal, line for line, those that it wrote from the
+base of run release-1.3; only the tables' first comment line, which named
+that run, changed.
+
+The base views are written to build/flow/views by ``make views``, the
+ECO's views, with the same names, to build/eco/views by ``make eco-views``,
+and the fix's to build/fix/views by ``make fix-views``.
 
 ==========================  ===================================================
 file                        contents
@@ -70,7 +95,8 @@ shift    ``constraints/shift.sdc``    ``constraints/eco_shift.sdc``
 The ECO files read the base ones and add the 60 ps hold uncertainty and the
 1.0 ns transition limit. Time the package trial with the base views and the
 base constraints, and the production stepping with the ECO's views and the
-ECO constraints. The source files call the sign-off tool's SDC helpers to find
+ECO constraints. The fix is timed at the production stepping's limits, with
+the ECO constraints and its own views. The source files call the sign-off tool's SDC helpers to find
 the reference register of the port budgets, so outside this project the
 written ``sorong_pcl_func.sdc`` and ``sorong_pcl_shift.sdc`` are the
 self-contained forms.
@@ -157,25 +183,26 @@ The ``core_clk`` tree is a quadtree trunk from a ``sg13g2_buf_16`` at the
 north pin. Below the trunk every register sits behind a clock gate (or a
 size-4 buffer where it has none), a branch buffer and a leaf buffer of at most
 eight registers, with no delay cells, and the SRAM clock pins are one leaf
-stage ahead of the registers. In the routed base of release-1.3 the
-``core_clk`` registers are reached 1.904 to 2.201 ns after the pin at slow
-(2.099 ns mean) and 0.809 to 0.991 ns at fast (0.915 ns mean), and the SRAM
-clock pins 0.19 to 0.48 ns before their clock's mean at slow and from
-0.21 ns before it to 0.003 ns after it at fast. The ``qm_clk`` registers are
-reached 1.034 to 1.052 ns after the pin at slow and 0.461 to 0.467 ns at fast
-(``make clock-report``). Sign-off's
-mean arrival, which the port budgets count from, is 1.999 ns at slow,
-1.278 ns at typical and 0.872 ns at fast for ``core_clk``, and 0.993 ns,
-0.641 ns and 0.443 ns for ``qm_clk`` (sign-off report of release-1.3). The ECO
-keeps the clock tree, and its arrivals in ``make clock-report`` are within
-0.008 ns of the base's (release-1.3).
+stage ahead of the registers. A branch that stays early with every cell at
+size 4 gets one more branch buffer (``clkdeep_*``). In the routed base of
+release-1.4 the ``core_clk`` registers are reached 1.951 to 2.165 ns after
+the pin at slow (2.070 ns mean) and 0.821 to 0.966 ns at fast (0.897 ns
+mean), and the SRAM clock pins 0.24 to 0.52 ns before their clock's mean at
+slow and 0.08 to 0.22 ns before it at fast. The ``qm_clk`` registers are
+reached 1.042 to 1.061 ns after the pin at slow and 0.464 to 0.472 ns at
+fast (``make clock-report``). Sign-off's mean arrival, which the port
+budgets count from, is 1.972 ns at slow, 1.256 ns at typical and 0.854 ns at
+fast for ``core_clk``, and 1.001 ns, 0.646 ns and 0.446 ns for ``qm_clk``
+(sign-off report of release-1.4). The ECO and the fix keep the clock tree,
+and the ECO's arrivals in ``make clock-report`` are within 0.004 ns of the
+base's (release-1.4).
 
 Each clock pin meets one ``sg13g2_buf_16``. Port buffers start at size 2
-and repair sizes them (release-1.3): every output is driven by a
+and repair sizes them (release-1.4): every output is driven by a
 ``sg13g2_buf_1`` (218) or ``sg13g2_buf_2`` (9). Hold repair has put a delay
-cell (``sg13g2_dlygate4sd3_1``) at 83 of the deframer and scan inputs, ahead
-of their buffer, and the other inputs meet one ``sg13g2_buf_1`` (100),
-``sg13g2_buf_2`` (17), ``sg13g2_buf_4`` (5) or ``sg13g2_buf_8`` (3).
+cell (``sg13g2_dlygate4sd3_1``) at 82 of the deframer and scan inputs, ahead
+of their buffer, and the other inputs meet one ``sg13g2_buf_1`` (89),
+``sg13g2_buf_2`` (33), ``sg13g2_buf_4`` (1) or ``sg13g2_buf_8`` (3).
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, so the chip needs no synchronizer of its own.
@@ -212,7 +239,8 @@ pin                edge   use
 ``scan_out[7:0]``  south  chain outputs, chain i ends at ``scan_out[i]``
 =================  =====  =================================================
 
-The block has full scan on eight chains of 819 flops, with two lockup latches
+The block has full scan on eight chains of 822 or 823 flops, the 26 spare
+flops among them, with two lockup latches
 where a chain passes from one clock to the other. The chains are stitched in
 the layout, so ``scan_out`` is tied low in the RTL and only the netlist shows
 them. To shift, the tester drives ``core_clk`` and ``qm_clk`` in phase at
@@ -319,8 +347,8 @@ denser straps over the SRAMs, and vertical TopMetal1 stripes, and those
 TopMetal1 stripes are the block's supply pins (the Supply pins table above).
 TopMetal2 belongs to the chip, and the block has no shapes on it. The chip's
 TopMetal2 straps feed the block where they cross the stripes. On the
-testbench workload the base of release-1.3 draws 65.5 mW at the typical
-corner, of which 14.4 mW is in the clock buffers and clock gates (sign-off's
+testbench workload the base of release-1.4 draws 65.4 mW at the typical
+corner, of which 14.1 mW is in the clock buffers and clock gates (sign-off's
 power report and ``make clock-power``).
 
 IR drop feed assumption
@@ -332,8 +360,8 @@ alternating 100 um apart, so each rail repeats every 200 um, centred on the
 block, with ``VSS`` lowest, and a via array at every crossing of a strap with
 a TopMetal1 stripe of its net. Sign-off holds the supply at those 416
 (``VDD``) and 416 (``VSS``) crossings. With that feed the block's worst static
-drop in the base of release-1.3 is 0.048% (0.578 mV) on ``VDD`` and 0.045%
-(0.541 mV) on ``VSS``. The chip's straps must cross the block at that pitch or
+drop in the base of release-1.4 is 0.038% (0.452 mV) on ``VDD`` and 0.044%
+(0.528 mV) on ``VSS``. The chip's straps must cross the block at that pitch or
 closer. The block uses under 0.1% of the 3% on either rail, and the rest is the
 chip's, for its straps, the vias down to the crossings, bumps and package,
 whose drop adds to the block's. The table of feed points is written by

@@ -283,3 +283,45 @@ is 37,651 um2 and stays; the antenna diodes beside the SRAM pins are
 8,154 um2. Of the rest, global placement's timing-driven repair holds
 36,134 um2, and trials expA and expB showed that setup after the tree needs
 it. The utilization is 50.03%, inside 49 to 51%, so the outline stands.
+
+Release 1.4
+-----------
+
+Run release-1.4 (``make area-breakdown``, 707,646.8 um2 in 29 causes). The
+spares take a row of their own, and the tree stage's resizing, which holds
+the area recovery, now restores the drivers that it sized onto edges over
+1.0 ns (runs/eco.rst, "Release 1.4"):
+
+.. code-block:: text
+
+   cause                                                   cells   area_um2  share_pct
+   flops (as synthesized)                                   6552   320974.6      45.36
+   synthesized logic                                       18119   166986.5      23.60
+   scan flops (scan flop over plain flop)                   6552    95103.6      13.44
+   repair buffers, global placement and scan chains         4268    36133.8       5.11
+   clock tree buffers                                       1428    27462.8       3.88
+   scan enable tree, placement repair                       1158     8583.9       1.21
+   tie cells                                                1161     8426.1       1.19
+   antenna diodes                                           1496     8143.0       1.15
+   spare cells                                               740     8128.5       1.15
+   resizing, clock tree and its repair                      1527    -4216.7      -0.60
+   total                                                   36880   707646.8     100.00
+   # standard cells other than spares: 699518.3 um2, spares 8128.5 um2 (1.15%)
+
+Against release 1.3 the cells other than spares fell by 1,871 um2, to
+699,518 um2 against the release's bound of 708,000 um2. The largest moves:
+
+=================================================  ==========  ==========  =========
+cause (um2)                                        1.3         1.4         change
+=================================================  ==========  ==========  =========
+repair buffers, clock tree and its repair          4,499.7     649.6       -3,850.1
+resizing, clock tree and its repair                -6,156.3    -4,216.7    +1,939.6
+clock tree buffers                                 28,667.5    27,462.8    -1,204.7
+repair buffers, global-route repair and antennas   1,291.9     2,193.6     +901.7
+=================================================  ==========  ==========  =========
+
+The recovery now takes out 1,940 um2 less, because it gives 379 drivers
+their size back, and the repairs after it buffer 3,850 um2 less, because they
+find far fewer slow edges. The tree has 32 more buffers, 23 of them
+the stages of deepened branches, on 1,205 um2 less area, from the trim's
+sizes.

@@ -300,3 +300,55 @@ release build (``release-1.2a``) failed sign-off's clock slew at typical on
 32 pins, up to 168 ps, behind size-4 leaves that the trim had left over
 scattered registers. Every tree buffer whose loads see more than 200 ps at
 slow is now sized up after the trim, and the release read 120.9 ps.
+
+Release 1.4: early branches
+---------------------------
+
+The ``core_clk`` register skew at slow rose from 0.248 ns in release 1.2 to
+0.297 ns in release 1.3. A dump of every register's arrival with the chain
+of tree cells above it, on both releases' routed trees at slow, shows the
+cause:
+
+==========================  ======================  ======================
+figure                      release 1.2             release 1.3
+==========================  ======================  ======================
+earliest register           1.958 ns                1.904 ns
+latest register             2.207 ns                2.201 ns
+latest branch               ``clkg_core_clk_81``    ``clkg_core_clk_81``
+earliest branch             ``clkg_core_clk_256``   ``clkg_core_clk_225``
+==========================  ======================  ======================
+
+The latest branch in both is a gated branch of 64 registers behind a
+size-8 branch buffer, which the trim keeps at size 8 behind a clock gate. The
+late end did not move. The early end fell by 54 ps: on the new outline
+one branch of a single leaf, eight registers of lookup lane 0 spread over
+370 um, hangs on a short trunk path with every cell above it at size 4
+(``clktrunk_t0300``, ``clkfree``, ``clkg`` at ``sg13g2_buf_4``) and came
+0.19 ns under the median. The trim can only slow a branch by sizing down, and
+this one had nothing left to size down. Seven more small branches stood 0.12
+to 0.17 ns under the median in the same way.
+
+Release 1.4 gives such a branch one more stage. After the trim and the edge
+repair, a branch buffer whose leaves' mean is more than 0.1 ns under the
+median gets a copy of itself behind it (``clkdeep_*``), when the delay of its
+own stage keeps the branch under the median plus 0.05 ns. This runs after the
+placed trim and again after the routed trim (flow/clock_build.tcl,
+``deepen_early_branches``). The first version ran before the edge repair and
+gave a buffer of size 4 to a branch of eight leaves, which then came 0.16 ns
+late, and it missed the branch of 1.904 ns, which the edge repair only sped up
+afterwards.
+
+On release 1.3's routed base, the routed trim with the deepening (trial
+exp14e) gave 13 branches a stage and a skew of 0.215 ns at slow, against
+0.294 ns for the same database without it (earliest 1.986 ns, latest
+2.201 ns). In run release-1.4 it gave 14 branches a stage after the tree and
+9 after routing:
+
+.. code-block:: text
+
+   register core_clk func slow: 6534 flops, arrival 1.951 to 2.165 ns, mean 2.070, skew 0.214 ns
+   register core_clk func fast: 6534 flops, arrival 0.821 to 0.966 ns, mean 0.897, skew 0.145 ns
+
+The margin against the 0.30 ns limit is 86 ps at slow and 155 ps at fast.
+``make clock-cells`` counted 1,428 buffers, no delay cell and none under size
+4, with fanout 8 at most.

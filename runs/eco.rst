@@ -274,3 +274,63 @@ cells as in release 1.2 (1.84% against 0.92%). Its first round found 527
 edges over the 1.0 ns limit, against 273 on the base of release 1.2; the
 drivers that the area recovery sized down are the likely cause, which was
 not traced further.
+
+Release 1.4
+-----------
+
+Release 1.3's ECO found 527 slew violations in its first round against 273 in
+release 1.2, and its record named the area recovery after the tree as the
+likely cause without tracing it. ``make slow-edge-trace`` now traces it: it
+takes the pins of the ECO's first-round report over 1.0 ns, finds each net's
+driver in the routed base's netlist, and classes the driver by its size at
+placement, after the tree stage and in the routed base (from the stage lists
+of ``make area-breakdown``). On release 1.3's run:
+
+.. code-block:: text
+
+   slow-edge-trace: 574 pins on 169 nets over the limit
+       91  driver sized down at the tree stage
+       71  driver kept its size at the tree stage
+        5  driver added after placement
+        1  driver sized down at the tree stage, sized down after it
+        1  driver sized up at the tree stage
+
+More than half of the nets hang on drivers that the tree stage sized down,
+and the only sizing down there is the area recovery. The recovery itself was
+then counted on release 1.4's placed base (trials exp14b and exp14d, the
+tree stage alone on one placed database, placed parasitics at slow):
+
+==================================  =============  ================
+pins over 1.0 ns                    recovery       recovery that
+                                    as before      restores drivers
+==================================  =============  ================
+before the recovery                 267            267
+after the recovery                  1,043          (70 drivers)
+at the end of the tree stage        588            279
+cell area at the end (um2)          694,096        692,031
+setup at the end                    +0.083 ns      +0.125 ns
+==================================  =============  ================
+
+A slew limit set for the recovery alone changed nothing (trial exp14c, also
+1,043), so the resizer's recovery does not read it. flow/repair.tcl's
+``recover_area`` now keeps a list of every cell's size before the recovery,
+and gives its old size back to every driver that the recovery sized down
+onto an edge over 1.0 ns, until none is left (379 in the release run, in
+one round). The repairs after it then have less to mend, so the stage ended
+smaller and faster as well.
+
+The ECO of run release-1.4 found 459 slew violations in its first round
+(350 cells resized, 140 buffers in 216 nets), and touched 1.49% of the cells against 1.84% in
+release 1.3. The trace on its base:
+
+.. code-block:: text
+
+   slow-edge-trace: 426 pins on 119 nets over the limit
+       73  driver kept its size at the tree stage
+       46  driver sized down at the tree stage
+
+The 46 nets left behind sized-down drivers were under 1.0 ns on the placed
+estimate that the recovery sees and went over only with their routed wires.
+Holding them too would need a tighter limit at the tree stage, bought with
+area that the block keeps in every revision. The ECO now spends 1.49% of its
+4% budget, and we keep the 1.0 ns estimate limit.

@@ -69,3 +69,15 @@ release9,global route (commit bc82d0f; stopped: 42 overflow after the first rout
 release-1.3,global route (base),0.027,0.000,0.046,0,,
 release-1.3,final (base; sign-off PASS; 701388.98 um2 of cells; register skew 0.297 ns),0.072,0.000,0.012,0,0,2132290
 release-1.3,ECO (sign-off PASS),0.238,0.000,0.012,0,0,2138065
+exp14a,global placement with spares placed after it (53 clusters; trial of the spare placement),,,,,,
+exp14b,clock tree (deepening before the edge repair; 1043 pins over 1.0 ns after the recovery; 588 at the end),,,,,,
+exp14c,clock tree (exp14b with the recovery's slew limit at 1.0 ns; 1043 pins over 1.0 ns again),,,,,,
+exp14d,clock tree (recovery restores drivers sized onto edges over 1.0 ns; 279 pins over 1.0 ns at the end),0.125,,,,,
+exp14e,clock trim of release 1.3's routed tree with the deepening (register skew 0.215 ns against 0.294),,,,,,
+release-1.4a,final (commit b17560f; base and ECO sign-off PASS; run exit 2 in the clock-cells fault copy),0.008,0.000,0.020,0,0,2138548
+release-1.4b,final (commit 2400656; base ECO and fix sign-off PASS; run exit 2 in the clock-cells fault copy),0.008,0.000,0.020,0,0,2138548
+release-1.4,clock tree (base),0.125,,0.048,,,
+release-1.4,global route (base; 0 overflow after 32 extra iterations),-0.036,-0.038,0.050,0,,
+release-1.4,final (base; sign-off PASS; 707646.8 um2 of cells of which 8128.5 um2 spares; register skew 0.214 ns),0.008,0.000,0.020,0,0,2138548
+release-1.4,ECO (sign-off PASS; 740 spares unchanged),0.175,0.000,0.011,0,0,2143839
+release-1.4,fix (sign-off PASS; 44 spares rewired; 103 nets rerouted; no cell added removed moved or resized),0.175,0.000,0.011,0,0,2143839
