@@ -20,10 +20,10 @@ export CLOCK_PERIOD_PS := 8695
 OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/common.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn global place cts groute droute clock-balance post final gds views signoff own-checks eco-size clock-report eco signoff-eco \
+.PHONY: all synth floorplan scan pdn global place cts groute droute clock-balance post size final gds views signoff own-checks eco-size clock-report eco signoff-eco \
 	clock-report-fault clock-cells clock-cells-fault clock-power clock-power-fault \
 	signoff-base eco-views eco-own-checks eco-hold-report slow-edge-trace utilization utilization-fault area-breakdown \
-	ci ci-flow ci-signoff early check-floorplan check-floorplan-fault placed-image routed-image spares-image clean-flow
+	ci ci-flow ci-signoff early check-floorplan check-floorplan-fault placed-image routed-image spares-image clean-flow sram-lead
 
 all: gds views
 
@@ -38,6 +38,7 @@ groute: $(BUILD)/8_groute.odb
 droute: $(BUILD)/9_droute.odb
 clock-balance: $(BUILD)/9_clock.odb
 post: $(BUILD)/9_post.odb
+size: $(BUILD)/9_size.odb
 final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
 CORNER_NAMES := slow typ fast
@@ -75,16 +76,22 @@ $(BUILD)/9_droute.odb: flow/detail_route.tcl $(FLOW_COMMON) $(BUILD)/8_groute.od
 $(BUILD)/9_droute_slow.spef: flow/extract.tcl $(FLOW_COMMON) $(BUILD)/9_droute.odb
 	STAGE=9_droute $(OPENROAD) -log $(BUILD)/logs/9_droute_extract.log flow/extract.tcl > /dev/null
 
-$(BUILD)/9_clock.odb: flow/clock_trim.tcl flow/clock_build.tcl flow/incremental.tcl $(FLOW_COMMON) $(BUILD)/9_droute_slow.spef
+$(BUILD)/9_clock.odb: flow/clock_trim.tcl flow/clock_build.tcl flow/incremental.tcl flow/repair.tcl $(FLOW_COMMON) $(BUILD)/9_droute_slow.spef
 	$(OPENROAD) -log $(BUILD)/logs/9_clock.log flow/clock_trim.tcl > /dev/null
 
 $(BUILD)/9_clock_slow.spef: flow/extract.tcl $(FLOW_COMMON) $(BUILD)/9_clock.odb
 	STAGE=9_clock $(OPENROAD) -log $(BUILD)/logs/9_clock_extract.log flow/extract.tcl > /dev/null
 
-$(BUILD)/9_post.odb: flow/post_route.tcl flow/incremental.tcl $(FLOW_COMMON) $(BUILD)/9_clock_slow.spef
+$(BUILD)/9_post.odb: flow/post_route.tcl flow/incremental.tcl flow/repair.tcl $(FLOW_COMMON) $(BUILD)/9_clock_slow.spef
 	$(OPENROAD) -log $(BUILD)/logs/9_post.log flow/post_route.tcl > /dev/null
 
-$(BUILD)/9_final.odb: flow/final.tcl $(FLOW_COMMON) $(BUILD)/9_post.odb
+$(BUILD)/9_post_slow.spef: flow/extract.tcl $(FLOW_COMMON) $(BUILD)/9_post.odb
+	STAGE=9_post $(OPENROAD) -log $(BUILD)/logs/9_post_extract.log flow/extract.tcl > /dev/null
+
+$(BUILD)/9_size.odb: flow/post_size.tcl flow/incremental.tcl flow/repair.tcl $(FLOW_COMMON) $(BUILD)/9_post_slow.spef
+	$(OPENROAD) -log $(BUILD)/logs/9_size.log flow/post_size.tcl > /dev/null
+
+$(BUILD)/9_final.odb: flow/final.tcl $(FLOW_COMMON) $(BUILD)/9_size.odb
 	$(OPENROAD) -log $(BUILD)/logs/9_final.log flow/final.tcl > /dev/null
 
 # GDS: the kit's cell and SRAM layouts merged under the routed DEF, with the
@@ -113,8 +120,9 @@ $(BUILD)/9_final.gds: $(BUILD)/9_final.odb
 $(BUILD)/views/sorong_pcl_%.lib: flow/views.tcl $(FLOW_COMMON) $(BUILD)/9_final.odb $(BUILD)/9_final.gds
 	FLOW_CORNERS=$* $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null
 
-$(BUILD)/views/sorong_pcl_%.sdc: flow/view_sdc.tcl constraints/%.sdc $(BUILD)/9_final.odb
-	MODE=$* VIEW_SDC=constraints/$*.sdc FLOW_CORNERS=slow $(OPENROAD) -log $(BUILD)/logs/views_$*_sdc.log flow/view_sdc.tcl > /dev/null
+VIEW_SDC_PREFIX ?=
+$(BUILD)/views/sorong_pcl_%.sdc: flow/view_sdc.tcl constraints/$(VIEW_SDC_PREFIX)%.sdc $(BUILD)/9_final.odb
+	MODE=$* VIEW_SDC=constraints/$(VIEW_SDC_PREFIX)$*.sdc FLOW_CORNERS=slow $(OPENROAD) -log $(BUILD)/logs/views_$*_sdc.log flow/view_sdc.tcl > /dev/null
 
 # The final netlist and SPEFs are written by the final stage
 $(BUILD)/9_final.v $(BUILD)/9_final.def $(BUILD)/9_final_slow.spef $(BUILD)/9_final_fast.spef: $(BUILD)/9_final.odb
@@ -134,7 +142,7 @@ utilization-fault: scripts/utilization.tcl $(BUILD)/9_final.odb
 # Standard-cell area of the routed base by cause, read from its stage
 # databases. A report: it judges no figure, and fails only when a stage's
 # database or list is missing or the rows do not add up.
-AREA_STAGES := 2_floorplan 3_scan 4_pdn 5_global 6_placed 7_cts 8_groute 9_droute 9_clock 9_post 9_final
+AREA_STAGES := 2_floorplan 3_scan 4_pdn 5_global 6_placed 7_cts 8_groute 9_droute 9_clock 9_post 9_size 9_final
 area-breakdown: scripts/area_dump.tcl scripts/area_breakdown.py
 	@test -f $(BUILD)/9_final.odb || { echo "area-breakdown: FAIL, no database $(BUILD)/9_final.odb"; exit 1; }
 	mkdir -p $(BUILD)/area
@@ -145,6 +153,13 @@ area-breakdown: scripts/area_dump.tcl scripts/area_breakdown.py
 	done
 	python3 scripts/area_breakdown.py $(BUILD) $(BUILD)/reports/area_breakdown.tsv
 	cat $(BUILD)/reports/area_breakdown.tsv
+
+# SRAM clock lead and the SRAM read and input paths at slow, on the final
+# parasitics. A report: it judges no figure.
+sram-lead: flow/sram_lead_report.tcl scripts/sram_lead.py $(BUILD)/9_final.odb
+	rm -f $(BUILD)/reports/sram_paths_9_final.txt $(BUILD)/reports/sram_lead.tsv
+	STAGE=9_final FLOW_CORNERS=slow $(OPENROAD) -log $(BUILD)/logs/sram_lead.log flow/sram_lead_report.tcl > /dev/null
+	python3 scripts/sram_lead.py $(BUILD)/reports/sram_paths_9_final.txt $(BUILD)/reports/sram_lead.tsv
 
 # ECO size on the final parasitics
 eco-size: flow/eco_size.tcl $(BUILD)/9_final.odb
@@ -249,7 +264,7 @@ clock-power-fault: scripts/clock_power.py
 ECO_BUILD := build/eco
 eco: $(ECO_BUILD)/9_final.gds
 
-$(ECO_BUILD)/9_final.odb: flow/eco.tcl flow/eco_round.tcl flow/extract.tcl flow/incremental.tcl $(FLOW_COMMON) \
+$(ECO_BUILD)/9_final.odb: flow/eco.tcl flow/eco_round.tcl flow/extract.tcl flow/incremental.tcl flow/repair.tcl $(FLOW_COMMON) \
 		constraints/eco_func.sdc $(BUILD)/9_final.odb
 	mkdir -p $(ECO_BUILD)/logs
 	FLOW_SDC=constraints/eco_func.sdc ECO_BUILD=$(ECO_BUILD) \
@@ -310,6 +325,7 @@ include scripts/eco_checks.mk
 include scripts/integration.mk
 include scripts/fix_function.mk
 include scripts/fix_layout.mk
+include scripts/grade.mk
 
 own-checks: scan-shift scan-shift-fault sram-pin-reset sram-pin-reset-fault reset-sim reset-sim-fault \
 	reset-sim-routed reset-sim-routed-fault utilization utilization-fault clock-report clock-report-fault \
@@ -325,14 +341,17 @@ signoff-base: gds views
 SIGNOFF_FLAGS ?= --record -j 8
 
 # Every revision is judged even when another fails, and the run fails when
-# any does. The base's sign-off and the ECO go side by side, and the fix
-# starts from the finished ECO.
+# any does. The base's sign-off, the ECO and the 125 MHz grade go side by
+# side, and the fix starts from the finished ECO. The grade's drop-in check
+# reads the finished base and grade.
 signoff:
-	$(MAKE) -k -j 3 signoff-base signoff-eco signoff-fix
+	status=0; $(MAKE) -k -j 4 signoff-base signoff-eco signoff-fix signoff-g125 || status=1; \
+	$(MAKE) -k dropin dropin-fault || status=1; \
+	exit $$status
 
 # CI: the flow through global placement and its checks
-ci: ci-signoff ci-flow early check-floorplan check-floorplan-fault ci-fix fix-bench-fault
-	@echo "ci: 7 passed, 0 failed"
+ci: ci-signoff ci-flow early check-floorplan check-floorplan-fault ci-fix fix-bench-fault ci-g125 g125-early
+	@echo "ci: 9 passed, 0 failed"
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4
@@ -365,8 +384,9 @@ check-floorplan-fault: $(BUILD)/5_global.odb scripts/check_floorplan.tcl
 placed-image: $(BUILD)/6_placed.odb flow/image.tcl
 	STAGE=6_placed IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/logs/image.log flow/image.tcl > /dev/null
 
+ROUTED_IMAGE ?= runs/routed.png
 routed-image: $(BUILD)/9_final.odb flow/image.tcl
-	STAGE=9_final IMAGE=runs/routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/logs/image_routed.log flow/image.tcl > /dev/null
+	STAGE=9_final IMAGE=$(ROUTED_IMAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/logs/image_routed.log flow/image.tcl > /dev/null
 
 # The spare clusters of the routed base, marked on its cell density
 spares-image: $(BUILD)/9_final.odb flow/spares_image.tcl scripts/layout_png.py

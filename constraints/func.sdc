@@ -1,7 +1,14 @@
 # Sorong-PCL functional mode
 
 # Clocks
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+# The 125 MHz grade sets core_clk_period before it reads this file. The
+# variable is cleared once used, so that a later read in the same session
+# takes 115 MHz again unless it is set anew.
+if {![info exists ::core_clk_period]} {
+    set ::core_clk_period 8.695
+}
+create_clock -name core_clk -period $::core_clk_period [get_ports core_clk]
+unset ::core_clk_period
 create_clock -name qm_clk -period 10.0 [get_ports qm_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.04 [all_clocks]

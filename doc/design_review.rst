@@ -106,29 +106,31 @@ Release 1.4 review
 ------------------
 
 A reading of the spare-cell plan and the metal-only fix against the
-requirements found four faults. They keep the numbers 13 to 16 of that
-reading, which are not those of the second review above. The plan was
-changed for each.
+requirements found four faults. That reading numbered them 13 to 16, which
+the second review above had already used; here they are 17 to 20, so that
+each number in this file names one finding. The patched testbench, which
+is locked, still prints its ``REVIEW`` line as "release 1.4 finding 15":
+that is finding 19 here. The plan was changed for each.
 
 ===  ========  ==============================  ==================================  ==========================
 #    severity  failing case                    fix                                 covered by
 ===  ========  ==============================  ==================================  ==========================
-13   medium    The ECO's incremental stage     The fix starts from the finished    sign-off of ``fix``:
+17   medium    The ECO's incremental stage     The fix starts from the finished    sign-off of ``fix``:
                takes the fillers out and puts  production database with its        frozen ``base_layers``,
                them back. Run again for the    fillers, and its stage never        cells added, removed,
                fix, it fails ``base_layers``,  removes or places a filler.         moved and resized all 0
                or leaves gaps.
-14   medium    A spare scan flop with a tied   The spare flop takes D from its     CI flow checks on trial
+18   medium    A spare scan flop with a tied   The spare flop takes D from its     CI flow checks on trial
                D pin has no clocked arrival    own Q and its reset from the        exp14a with tied D pins
                at D and can show as an         synchronized core reset.            (none reported) and on
                unconstrained endpoint.                                             the base; the routed
                                                                                    reset simulation
-15   medium    The changed revision misses     ``eco`` stays the delivered         sign-off of ``base``,
+19   medium    The changed revision misses     ``eco`` stays the delivered         sign-off of ``base``,
                and leaves unmarked a frame     production stepping, proved equal   ``eco`` and ``fix``; the
                that ``eco`` hits and marks,    to the base. ``fix`` is a further   patched bench's directed
                so it cannot be called the      metal-only revision, proved equal   cases
                production stepping.            to the patched RTL.
-16   medium    The change is about 21 gates    The cluster grid follows the reach  sign-off timing and slew
+20   medium    The change is about 21 gates    The cluster grid follows the reach  sign-off timing and slew
                a lane, and at a 230 um pitch   of a size-1 spare (300 um), with    of ``fix``; runs/fix.rst
                a size-1 spare drives 84 fF at  clusters round each lane's stage    (each new net's length,
                1.08 ns, over the 1.0 ns        3 logic and spare buffers for       load and edge, and the
@@ -140,3 +142,34 @@ changed for each.
 A metal-only change cannot add antenna diodes either, so the fix closes
 antennas on its new wires by routing. Sign-off's antenna check and DRC of
 ``fix`` cover it.
+
+Release 1.5 review
+------------------
+
+A reading of the 125 MHz speed grade's plan and proposed limits against the
+requirements found one fault of medium severity and two of low severity.
+The plan and the limits were changed for each.
+
+===  ========  ==============================  ==================================  ==========================
+#    severity  failing case                    fix                                 covered by
+===  ========  ==============================  ==================================  ==========================
+21   medium    The grade's outline was held    The grade's limits fix the die at   the grade's sign-off
+               to a range of area and aspect,  release 1.4's 2,646.72 x 1,659.42   goals ``die_width_um`` and
+               and its pins and SRAMs not at   um; ``make dropin`` holds the       ``die_height_um``;
+               all: a grade at 2,620 x 1,640   grade's final database against the  ``make dropin`` and
+               um passes both, yet             base's on outline, core, pins       ``make dropin-fault``,
+               ``core_clk`` moves 20 um and    (name, layer, shape, place), pin    which fails on a pin
+               the east edge 40 um.            order on each edge, SRAM places     moved ten sites and on an
+                                               and orientations, and the grid.     SRAM moved one site
+22   low       The bank read budget was taken  The SRAM clock lead is set from     the grade's sign-off
+               at an ideal clock: A_CLK to     Liberty's access time at the bank   timing; the bank read and
+               A_DOUT is 6.50 ns at the bank   pins' clock edge and load, and paid address paths at slow in
+               pins' clock edge and load, not  for from the slack of the paths     runs/grade-125.rst
+               6.42 ns, and the pins'          into the bank address and enable    (``make g125-sram-lead``)
+               negative setup does not pay     pins (doc/plan.rst, "The 125 MHz
+               for a lead.                     speed grade").
+23   low       The grade's cell-area ceiling   The ceiling is computed once from   ``make g125-utilization``
+               came from an estimated core     release 1.4's measured core:        (49 to 51%) on the routed
+               (742,000 um2 against about      0.51 x 4,261,935 - 1,430,901 =      grade
+               761,000 um2 at 51%).            742,686 um2.
+===  ========  ==============================  ==================================  ==========================

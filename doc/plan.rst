@@ -618,3 +618,94 @@ A site inside an SRAM's 20 um halo or a channel blockage is dropped.
 Each cluster is laid in two short rows about its site and legalized with the
 rest of the block. The count, area and placement picture of the built base
 are in runs/spares.rst.
+
+The 125 MHz speed grade of release 1.5
+--------------------------------------
+
+The speed grade ``sorong_pcl_125`` is a second implementation of the block
+for the chip's faster grade, which runs ``core_clk`` at 125 MHz (8.0 ns). It
+takes the fix revision's function and fits the same slot: the outline,
+pins, pin order, SRAM places and orientations and the supply grid are
+release 1.4's (``make dropin``). The 115 MHz revisions stay as they are.
+
+Sources
+~~~~~~~
+
+The grade is built from the fix revision's sources: rtl/ and tb/ with
+eco/fix_rtl.patch and eco/fix_tb.patch, applied by make to copies, and one
+more patch for timing, eco/g125_rtl.patch, applied to the grade's copy
+alone. That patch registers the header error events ahead of their count
+and port select, which now follow the registers on the way to the
+counters: the counters see the same events in the same cycle, so the
+function is the same cycle for cycle, and the patched bench passes on it at
+8.0 ns and at 8.695 ns (``make g125-bench-115``), with the latency of 13
+cycles. It was taken after the first implementation attempt, whose reports
+named the path from the port select of the header context through the
+window checks into ``header_error_events`` as the one family that repair
+could not close (runs/grade-125.rst). Synthesis maps for delay with the
+flow's speed script against the 8.0 ns period.
+
+Limits and budgets
+~~~~~~~~~~~~~~~~~~
+
+The grade is a new tapeout and takes the production margins from the
+start: 60 ps of hold uncertainty at slow and fast, 260 ps of setup
+uncertainty, a 1.0 ns maximum transition and 5% on-chip variation.
+``qm_clk`` stays at 100 MHz and scan shift at 25 MHz on the same eight
+chains. The port budgets stay in nanoseconds: the 3.9 ns input delay leaves
+4.1 ns inside the block, the 4.35 ns output delay leaves 3.65 ns, and the
+congestion bus keeps 4.0 ns against ``qm_clk``. The crossing and reset
+bounds stay 8.0 ns, one ``core_clk`` period.
+
+Throughput is one 128-bit word a cycle, 16.0 Gb/s at 125 MHz with two
+lookups a cycle; the specification's bound is 15.97 Gb/s, which leaves the
+bench's first and last cycles as 14.7 Gb/s does at 115 MHz.
+
+Bank reads and the SRAM clock lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512 x 64 SRAM's Liberty view at the slow corner gives A_CLK to A_DOUT
+as a table of the clock pin's edge and the output's load. The tree drives
+each bank clock pin from a size-8 buffer beside it, with an edge of about
+0.04 ns, and each bank output drives one buffer beside its pin, about 5 fF:
+the table gives 6.44 ns there (6.46 ns at a 0.1 ns edge, 6.50 ns at 0.2 ns
+and 10 fF). With the 5% derate that is 6.76 ns, so at 8.0 ns and with the
+0.26 ns setup uncertainty 0.98 ns are left, and the read register's setup
+(about 0.35 ns for the scan flop at slow) leaves about 0.63 ns for the
+output buffer, the wire to the register and the clock offset between the
+bank and its register.
+
+The read data of the release 1.4 base took 0.79 to 1.44 ns from A_DOUT to
+its register, behind output buffers that the area recovery had sized down
+to size 1, with leads of 0.06 to 0.28 ns (``make sram-lead``, which reads
+the paths with both clocks expanded, so the derates are in the lead). The
+lead that a read needs is its delay after A_DOUT less the 0.63 ns, and
+0.1 ns of margin. The lead is paid for by the paths into the bank address,
+data and enable pins, which capture on the bank's clock: in release 1.4
+they had 1.3 to 3.0 ns of slack at 115 MHz, and so 0.6 to 2.3 ns at
+125 MHz before any lead. The SRAM pins' negative setup time gives little
+back at the edges that those nets have.
+
+The bitmaps read in about 5.4 ns and had 2.3 to 2.6 ns of read slack in
+release 1.4, so they need no lead; the paths into their enable pins from
+the compare had 0.27 to 0.84 ns and are the ones that a bitmap lead costs.
+
+Power, clock and area targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. Release 1.4's base took 65.4 mW, of
+which 14.1 mW in the clock network, at 115 MHz; at 125 MHz that is about
+71.1 and 15.4 mW before any upsizing. The grade's targets are release 1.2's
+scaled by 125/115: under 75 mW for the block (69 mW x 125/115) and at most
+17.4 mW for the clock network (16 mW x 125/115). The other clock targets are
+unchanged: at most 1,500 clock buffers, no delay cell and none under size 4
+on a clock net, fanout 8 at most, a ``core_clk`` register skew of at most
+0.30 ns at slow and at fast, and a mean register insertion delay of at most
+2.5 ns at slow.
+
+The grade carries the base's spare plan (1 to 2% of the cell area) and its
+utilization stays within 49 to 51% of the same core. On release 1.4's
+measured core of 4,261,935 um2 with 1,430,901 um2 of SRAMs, the standard
+cells may take up to 0.51 x 4,261,935 - 1,430,901 = 742,686 um2 with the
+spares. The static IR drop was 0.046% at 115 MHz and scales with the
+current, to about 0.05%, so the grid stays.

@@ -230,8 +230,9 @@ random traffic of every run is also predicted with the rule.
 
 The directed cases are part of the ``formats`` run, after the mode changes,
 so they run with seeds 1 and 3 and the bench keeps its twelve runs. They
-cover finding 15 of the release 1.4 review, and the run prints its
-``REVIEW`` line. Every circuit below has a table entry whose forward and
+cover finding 19 of the design review (the release 1.4 reading's finding
+15, as the locked bench's ``REVIEW`` line still names it), and the run
+prints that line. Every circuit below has a table entry whose forward and
 reverse queues are congested, with both marking enables set.
 
 =====================================  =====================================

@@ -9,7 +9,8 @@
 # half-perimeter, so every branch is local. A clock gate whose registers form
 # several parts is copied once for each further part; the copies share its
 # enable, test enable and clock. An SRAM clock pin is entered through two
-# buffers (clksram_*), which puts it one leaf stage ahead of the registers.
+# buffers (clksram_*; a build may set another count), which puts it one leaf
+# stage ahead of the registers.
 
 set clock_part_cap 64
 set clock_part_span 500
@@ -211,16 +212,22 @@ proc build_clock_branches {root} {
         } elseif {[[$inst getMaster] isBlock]} {
             lassign [term_item $term] t x y
             set tag ${root}_[dict get $clock_built srams]
-            set first [new_cell $::clock_free_cell clksram_${tag}_a $x $y]
-            set second [new_cell $::clock_sram_cell clksram_${tag}_b $x $y]
-            set inner [new_clock_net clksram_net_${tag}_a]
-            set sram_net [new_clock_net clksram_net_${tag}_b]
-            [$first findITerm X] connect $inner
-            [$second findITerm A] connect $inner
-            [$second findITerm X] connect $sram_net
+            # A chain of buffers into the SRAM's clock pin: the last of the
+            # SRAM cell, the others of the free cell. Each stage fewer than
+            # the registers' three puts the SRAM's clock earlier.
+            set stages [dict get $::sram_clock_stages $root [[$inst getMaster] getName]]
+            set upper $net
+            for {set stage 1} {$stage <= $stages} {incr stage} {
+                set letter [string index abcdefgh [expr {$stage - 1}]]
+                set cell [expr {$stage == $stages ? $::clock_sram_cell : $::clock_free_cell}]
+                set buffer [new_cell $cell clksram_${tag}_$letter $x $y]
+                set lower [new_clock_net clksram_net_${tag}_$letter]
+                [$buffer findITerm A] connect $upper
+                [$buffer findITerm X] connect $lower
+                set upper $lower
+            }
             $term disconnect
-            $term connect $sram_net
-            [$first findITerm A] connect $net
+            $term connect $upper
             dict incr clock_built srams
         } elseif {[is_register $inst]} {
             lappend free [term_item $term]
@@ -648,4 +655,81 @@ proc repair_clock_edges {limit estimate} {
             break
         }
     }
+}
+
+# Useful skew where a path family ends early. After setup repair, a leaf
+# whose registers end setup paths under the margin gets one more stage
+# ahead of it, so that it captures later, when every register on it
+# launches paths with at least the margin plus the stage's delay to spare,
+# and its latest register stays within the spread allowed of the earliest
+# register of the clock (spread, under the register skew target). Returns
+# the number of leaves delayed.
+proc delay_failing_leaves {root margin cell spread} {
+    lassign [leaf_target $root 1] means target
+    set arrivals [clock_arrivals $root]
+    set limit [expr {[lindex $arrivals 0] + $spread}]
+    set late [dict create]
+    foreach pin [get_pins -hierarchical */D] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF" || $slack >= $margin} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![is_register $inst]} {
+            continue
+        }
+        set clock_term [$inst findITerm CLK]
+        if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
+            continue
+        }
+        set leaf [[[$clock_term getNet] getFirstOutput] getInst]
+        if {[string match clkleaf_${root}_* [$leaf getName]]} {
+            dict set late $leaf 1
+        }
+    }
+    set delayed 0
+    foreach leaf [dict keys $late] {
+        # the leaf's own delay bounds the new stage's, which drives one buffer input
+        set stage [expr {[get_property [get_pins [$leaf getName]/X] arrival_max_rise] \
+            - [get_property [get_pins [$leaf getName]/A] arrival_max_rise]}]
+        set latest 0.0
+        set spare 1e9
+        foreach term [clock_loads [[$leaf findITerm X] getNet]] {
+            set name [[$term getInst] getName]
+            set latest [expr {max($latest, [get_property [get_pins $name/[[$term getMTerm] getName]] arrival_max_rise])}]
+            set out [get_pins -quiet $name/Q]
+            if {$out ne ""} {
+                set slack [get_property $out slack_max]
+                if {$slack ne "" && $slack ne "INF"} {
+                    set spare [expr {min($spare, $slack)}]
+                }
+            }
+        }
+        if {$latest + $stage > $limit} {
+            puts [format "useful skew: %s not delayed, its latest register at %.3f ns and a %.3f ns stage pass %.3f" \
+                [$leaf getName] $latest $stage $limit]
+            continue
+        }
+        if {$spare < $margin + $stage} {
+            puts [format "useful skew: %s not delayed, its registers launch with %.3f ns" [$leaf getName] $spare]
+            continue
+        }
+        set input [$leaf findITerm A]
+        set upper [$input getNet]
+        lassign [$leaf getLocation] x y
+        set tag [string range [$leaf getName] 8 end]
+        set stage_cell [new_cell $cell clkdeep_skew_$tag $x $y]
+        set stage_net [new_clock_net clkdeep_skew_net_$tag]
+        $input disconnect
+        $input connect $stage_net
+        [$stage_cell findITerm X] connect $stage_net
+        [$stage_cell findITerm A] connect $upper
+        incr delayed
+        puts [format "useful skew: %s delayed by a %s stage, latest register %.3f ns, limit %.3f, registers launch with %.3f ns" \
+            [$leaf getName] $cell $latest $limit $spare]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "useful skew $root: $delayed of [dict size $late] leaves with failing registers delayed"
+    return $delayed
 }

@@ -10,6 +10,30 @@ set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bi
 
 set_thread_count 8
 
+# Settings that a build may change: the base's values here, and a build's
+# own file (FLOW_SETTINGS) read after them. The 125 MHz grade reads
+# flow/g125_settings.tcl.
+# the transition limit of the build's functional constraints
+set ::design_max_slew 1.5
+# buffers between the trunk and an SRAM's clock pin, by clock and macro;
+# the registers sit three stages below the trunk (flow/clock_build.tcl)
+set ::sram_clock_stages {
+    core_clk {RM_IHPSG13_1P_512x64_c2_bm_bist 2 RM_IHPSG13_2P_256x16_c2_bm_bist 2}
+    qm_clk {RM_IHPSG13_2P_256x16_c2_bm_bist 2}
+}
+# setup margins of the repair after the tree (placed parasitics) and after
+# global routing (its parasitics), in ns
+set ::tree_setup_margin 0.1
+set ::groute_setup_margin 0.05
+# the cell of a useful-skew stage ahead of an early failing leaf, or none
+# (flow/clock_build.tcl, delay_failing_leaves)
+set ::useful_skew_stage ""
+# the register spread that a useful-skew stage may reach, in ns
+set ::useful_skew_spread 0.25
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
+
 # Kit views, the flow platform ahead of the PDK's SRAM folder
 proc kit_view {name folder suffix} {
     foreach base [list $::platform/$folder $::sram_views/$folder] {

@@ -65,12 +65,12 @@ puts $handle "hold_wns [sta::worst_slack -min -corner fast]"
 close $handle
 
 # Timing repair
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_held 10
 proc repair_setup {} {
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $::tree_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
     if {[remove_rebuffer_chains 4]} {
         estimate_parasitics -placement
-        repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+        repair_timing -setup -setup_margin $::tree_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
     }
 }
 repair_setup
@@ -84,12 +84,18 @@ repair_setup
 # 1,228 um2 out of its buffers.
 set clock_cells [get_cells {clkroot* clktrunk* clkg_* clkleaf* clkfree* clkdeep* clksram* clkbuf*}]
 set_dont_touch $clock_cells
-# the production edge limit, and the design's own of constraints/func.sdc
-recover_area 1.0 1.5
+# the production edge limit, and the design's own of its functional constraints
+recover_area 1.0 $::design_max_slew
 unset_dont_touch $clock_cells
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_held 10
 repair_setup
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
+# Useful skew where a path family ends early (a build's setting, off in the base)
+if {$::useful_skew_stage ne ""} {
+    if {[delay_failing_leaves core_clk 0.1 $::useful_skew_stage $::useful_skew_spread]} {
+        repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
+    }
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

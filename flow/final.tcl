@@ -1,7 +1,7 @@
 # Final database, DEF and netlist, then extracted timing at both corners
 source flow/common.tcl
 set ::flow_scan_free 0
-open_stage 9_post 1
+open_stage 9_size 1
 
 global_connect
 save_stage 9_final

@@ -72,16 +72,16 @@ puts $handle "hold_wns [sta::worst_slack -min -corner fast]"
 close $handle
 
 # Repair on global-route parasitics
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_held 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::groute_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 if {[remove_rebuffer_chains 4]} {
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $::groute_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
 global_route -start_incremental

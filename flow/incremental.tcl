@@ -1,3 +1,5 @@
+source flow/repair.tcl
+
 # Repair on a routed database: snapshot, locked legalizing, rerouting of the
 # touched nets, fillers and antenna rounds
 
@@ -180,7 +182,7 @@ proc repair_routed {prefix setup_margin hold_margin {sizing_first 0}} {
     snapshot_routed
     remove_fillers
     global_route -start_incremental
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design_held 20
     if {$sizing_first} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
             -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
@@ -245,4 +247,27 @@ proc buffer_slow_edges {} {
         incr buffered
     }
     puts "slow edges buffered: $buffered nets"
+}
+
+# A round of setup repair by sizing alone, on the parasitics extracted after
+# the round above. A new buffer or a pin swap leaves its nets without
+# parasitics, so that the resizer times them with no wire (EST-0027), while
+# a resized cell keeps its nets' extracted ones. In run release-1.4 the
+# first round's electrical repair put a fanout buffer behind
+# u_rewrite.s10_partial[5]; the setup repair read +0.115 ns on its path into
+# u_rewrite.out_data[22], over the 0.1 ns margin, and the routed path came
+# out at +0.008 ns. Sizing on fresh parasitics is timed as it will be routed.
+proc repair_routed_sizing {prefix setup_margin hold_margin} {
+    set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+    set delay_cells [get_lib_cells -quiet */sg13g2_dlygate*]
+    snapshot_routed
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
+        -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
+    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+    set_dont_use $delay_cells
+    legalize_changed
+    reroute_touched $::reports/${prefix}_congestion.rpt
+    finish_route $prefix
 }

@@ -116,3 +116,29 @@ proc recover_area {limit design_limit} {
     set slow_after [llength [slow_edge_drivers $limit $design_limit]]
     puts "area recovery: drivers on edges over $limit ns, $slow_before before and $slow_after after"
 }
+
+# Electrical repair with the spare flops held. The spare flops are
+# do-not-touch from the tree on, and repair_design stops (RSZ-3006) when it
+# would put a buffer ahead of a group of loads that holds one of their pins:
+# in the 125 MHz grade's trials it split the scan enable net, whose loads
+# include every spare flop's SCE pin. The repair then runs again with the
+# spare flops free, and they are held again after it. In a build where the
+# first repair goes through, nothing changes.
+proc repair_design_held {margin} {
+    if {![catch {repair_design -slew_margin $margin -cap_margin $margin} message]} {
+        return
+    }
+    puts "repair_design stopped ($message); again with the spare flops free"
+    set spare_flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_*_flop [$inst getName]] && [$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend spare_flops $inst
+        }
+    }
+    repair_design -slew_margin $margin -cap_margin $margin
+    foreach inst $spare_flops {
+        $inst setDoNotTouch 1
+    }
+    puts "repair_design: [llength $spare_flops] spare flops freed for the repair and held again"
+}

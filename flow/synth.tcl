@@ -35,13 +35,19 @@ dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 setundef -zero
 
-# The area script maps for delay on this kit and gave faster logic than the speed script
+# The area script maps for delay on this kit and gave faster logic than the
+# speed script at 115 MHz. A build may name another of the flow's scripts
+# (SYNTH_ABC_SCRIPT): the 125 MHz grade takes the speed script.
+set abc_script abc_area.script
+if {[info exists ::env(SYNTH_ABC_SCRIPT)] && $::env(SYNTH_ABC_SCRIPT) ne ""} {
+    set abc_script $::env(SYNTH_ABC_SCRIPT)
+}
 set constraints $out/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 6.0"
 close $handle
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use_args \
+abc -script $::env(FLOW_HOME)/scripts/$abc_script -liberty $cell_lib {*}$dont_use_args \
     -constr $constraints -D $::env(CLOCK_PERIOD_PS)
 
 splitnets

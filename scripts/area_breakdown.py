@@ -17,13 +17,14 @@ from collections import OrderedDict, defaultdict
 from pathlib import Path
 
 STAGES = ["2_floorplan", "3_scan", "4_pdn", "5_global", "6_placed", "7_cts", "8_groute",
-          "9_droute", "9_clock", "9_post", "9_final"]
+          "9_droute", "9_clock", "9_post", "9_size", "9_final"]
 STAGE_NAMES = {
     "1_synth": "synthesis", "2_floorplan": "floorplan", "3_scan": "scan replacement",
     "4_pdn": "power grid", "5_global": "global placement and scan chains",
     "6_placed": "placement repair", "7_cts": "clock tree and its repair",
     "8_groute": "global-route repair and antennas", "9_droute": "detailed route",
-    "9_clock": "routed clock trim", "9_post": "post-route repair", "9_final": "final",
+    "9_clock": "routed clock trim", "9_post": "post-route repair",
+    "9_size": "post-route sizing", "9_final": "final",
 }
 
 

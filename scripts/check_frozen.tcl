@@ -1,15 +1,6 @@
 # ECO against its base: SRAM placement, supply grid and the ECO's size
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc um {value} {
-    return [format %.2f [expr {$value / 1000.0}]]
-}
+source [file join [file dirname [info script]] frozen_procs.tcl]
 
 # A deliberately wrong copy of the ECO, to show that the check can fail
 if {[info exists ::env(FAULT_DATABASE)]} {
@@ -32,76 +23,6 @@ if {[info exists ::env(FAULT_DATABASE)]} {
     exit 0
 }
 
-set failures {}
-set lines {}
-
-proc fail {message} {
-    lappend ::failures $message
-}
-
-proc say {text} {
-    lappend ::lines $text
-}
-
-proc open_block {path} {
-    if {![file exists $path]} {
-        error "no database $path"
-    }
-    set db [odb::dbDatabase_create]
-    odb::read_db $db $path
-    set chip [$db getChip]
-    if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
-        error "$path holds no design"
-    }
-    return [$chip getBlock]
-}
-
-# SRAMs: master, origin, orientation, placement status
-proc srams {block} {
-    set found [dict create]
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] eq "BLOCK"} {
-            lassign [$inst getLocation] x y
-            dict set found [$inst getName] \
-                "[$master getName] ([um $x], [um $y]) [$inst getOrient] [$inst getPlacementStatus]"
-        }
-    }
-    return $found
-}
-
-# Special wiring of the supply nets, one sorted list of shapes for each net
-# and layer. Vias go under their own name.
-proc grid_shapes {block} {
-    set shapes [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
-            continue
-        }
-        foreach wire [$net getSWires] {
-            foreach box [$wire getWires] {
-                set rectangle "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-                if {[$box isVia]} {
-                    set via [$box getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$box getBlockVia]
-                    }
-                    set layer vias
-                    set shape "[$via getName] $rectangle"
-                } else {
-                    set layer [[$box getTechLayer] getName]
-                    set shape "[$box getWireShapeType] $rectangle"
-                }
-                dict lappend shapes "[$net getName] $layer" $shape
-            }
-        }
-    }
-    dict for {key list} $shapes {
-        dict set shapes $key [lsort $list]
-    }
-    return $shapes
-}
-
 # Standard cells without fill and decap
 proc standard_cells {block} {
     set cells [dict create]
@@ -118,66 +39,10 @@ proc standard_cells {block} {
 }
 
 if {[catch {
-    set report [open [setting REPORT] w]
-    set base_path [setting BASE_DATABASE]
-    set eco_path [setting ECO_DATABASE]
-    set base [open_block $base_path]
-    set eco [open_block $eco_path]
-    say "eco-frozen: base $base_path, ECO $eco_path"
+    lassign [open_pair ECO_DATABASE eco-frozen ECO] base eco
 
-    # SRAM placement
-    set base_srams [srams $base]
-    set eco_srams [srams $eco]
-    if {[dict size $base_srams] == 0} {
-        fail "no SRAM in the base"
-    }
-    dict for {name place} $base_srams {
-        if {![dict exists $eco_srams $name]} {
-            fail "SRAM $name is missing from the ECO"
-        } elseif {[dict get $eco_srams $name] ne $place} {
-            fail "SRAM $name moved: base $place, ECO [dict get $eco_srams $name]"
-        }
-    }
-    foreach name [dict keys $eco_srams] {
-        if {![dict exists $base_srams $name]} {
-            fail "SRAM $name is new in the ECO"
-        }
-    }
-    say "SRAMs compared: [dict size $base_srams]"
-
-    # Supply grid
-    set base_grid [grid_shapes $base]
-    set eco_grid [grid_shapes $eco]
-    foreach layer {Metal1 Metal5 TopMetal1} {
-        if {[llength [dict filter $base_grid key "* $layer"]] == 0} {
-            fail "the base has no supply shapes on $layer"
-        }
-    }
-    say ""
-    say [format "%-20s %10s %10s %10s" "grid shapes" base ECO differ]
-    foreach key [lsort -unique [concat [dict keys $base_grid] [dict keys $eco_grid]]] {
-        set old [expr {[dict exists $base_grid $key] ? [dict get $base_grid $key] : {}}]
-        set new [expr {[dict exists $eco_grid $key] ? [dict get $eco_grid $key] : {}}]
-        set gone {}
-        set fresh {}
-        if {$old ne $new} {
-            foreach shape $old {
-                set left($shape) 1
-            }
-            foreach shape $new {
-                if {[info exists left($shape)]} {
-                    unset left($shape)
-                } else {
-                    lappend fresh $shape
-                }
-            }
-            set gone [array names left]
-            array unset left
-            set example [lindex [concat $gone $fresh] 0]
-            fail "grid $key differs: [llength $gone] of the base's shapes gone, [llength $fresh] new (first, in database units: $example)"
-        }
-        say [format "%-20s %10d %10d %10d" $key [llength $old] [llength $new] [expr {[llength $gone] + [llength $fresh]}]]
-    }
+    compare_srams $base $eco ECO
+    compare_grid $base $eco ECO
 
     # ECO size, each touched cell once
     set before [standard_cells $base]
@@ -255,23 +120,4 @@ if {[catch {
     fail "the check could not run: $problem"
 }
 
-say ""
-foreach message $failures {
-    say "FAIL: $message"
-}
-set problems [llength $failures]
-if {$problems} {
-    say "eco-frozen: FAIL, $problems [expr {$problems == 1 ? "problem" : "problems"}]"
-} else {
-    say "eco-frozen: passed"
-}
-foreach text $lines {
-    puts $text
-    if {[info exists report]} {
-        puts $report $text
-    }
-}
-if {[info exists report]} {
-    close $report
-}
-exit [expr {[llength $failures] > 0}]
+finish_check eco-frozen

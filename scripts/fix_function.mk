@@ -1,6 +1,7 @@
 # Fix revision: patched RTL and testbench, their synthesis and sign-off
 
-FIX_BUILD := build/fix
+# The fix's build folder, as scripts/fix_layout.mk also defines it
+FIX_BUILD ?= build/fix
 FIX_SOURCES := $(FIX_BUILD)/src
 FIX_DESIGN := eco/fix_design.json
 FIX_PATCHES := eco/fix_rtl.patch eco/fix_tb.patch

@@ -1,6 +1,8 @@
 # Fix revision layout: spare cells rewired on the finished eco database, its
 # views, its record and its sign-off
 
+# The fix's build folder, as scripts/fix_function.mk also defines it
+FIX_BUILD ?= build/fix
 FIX_START ?= build/eco
 FIX_ENV = BUILD=$(FIX_BUILD) FIX_START=$(FIX_START) FLOW_SDC=constraints/eco_func.sdc
 FIX_RECORD_PARTS := eco_slow eco_fast fix_slow fix_fast
@@ -11,7 +13,7 @@ fix: $(FIX_BUILD)/9_final.gds
 
 # The stage reads only the finished eco database. The patched RTL's netlist
 # is for sign-off alone.
-$(FIX_BUILD)/9_final.odb: flow/fix.tcl flow/incremental.tcl flow/clock_build.tcl $(FLOW_COMMON) constraints/eco_func.sdc $(FIX_START)/9_final.odb
+$(FIX_BUILD)/9_final.odb: flow/fix.tcl flow/incremental.tcl flow/repair.tcl flow/clock_build.tcl $(FLOW_COMMON) constraints/eco_func.sdc $(FIX_START)/9_final.odb
 	mkdir -p $(FIX_BUILD)/logs
 	$(FIX_ENV) $(OPENROAD) -log $(FIX_BUILD)/logs/fix.log flow/fix.tcl > /dev/null
 

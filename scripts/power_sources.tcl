@@ -4,7 +4,7 @@ set database build/flow/9_final.odb
 if {[info exists ::env(DATABASE)]} {
     set database $::env(DATABASE)
 }
-set config signoff/sorong_pcl.toml
+set config signoff/block.toml
 if {[info exists ::env(CONFIG)]} {
     set config $::env(CONFIG)
 }
