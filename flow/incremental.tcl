@@ -267,7 +267,66 @@ proc repair_routed_sizing {prefix setup_margin hold_margin} {
         -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
     set_dont_use $delay_cells
+    size_slow_edge_drivers
     legalize_changed
     reroute_touched $::reports/${prefix}_congestion.rpt
     finish_route $prefix
+}
+
+# Drivers of pins over their transition limit on extracted parasitics take
+# the next size of their cell, up to three rounds. The first round's
+# rerouting can leave such a pin: in run release-1.5 the grade's
+# u_lane1.u_bank2.u_sram/A_DIN[28] came out at 0.64 ns against the SRAM
+# input's 0.595 ns after its net was routed again, and no later step looked
+# at transitions. Sizing keeps the net's parasitics, so the new edge is timed
+# as it will be routed. With nothing over its limit this does nothing.
+proc size_slow_edge_drivers {} {
+    set block [ord::get_db_block]
+    for {set round 0} {$round < 3} {incr round} {
+        with_output_to_variable report {
+            report_check_types -max_slew -violators
+        }
+        set drivers [dict create]
+        foreach line [split $report "\n"] {
+            if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+            if {$net eq ""} {
+                continue
+            }
+            foreach pin [get_pins -quiet -of_objects $net] {
+                if {[get_property $pin direction] eq "output"} {
+                    dict set drivers [get_full_name [$pin instance]] 1
+                }
+            }
+        }
+        set resized 0
+        foreach name [dict keys $drivers] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+                continue
+            }
+            foreach larger {2 4 8 16} {
+                if {$larger <= $size} {
+                    continue
+                }
+                set next [[ord::get_db] findMaster $stem$larger]
+                if {$next ne "NULL"} {
+                    puts "slow edge: $name from $master to $stem$larger"
+                    $inst swapMaster $next
+                    incr resized
+                    break
+                }
+            }
+        }
+        puts "slow edges: [dict size $drivers] drivers over a transition limit, $resized sized up"
+        if {!$resized} {
+            break
+        }
+    }
 }
