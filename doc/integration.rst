@@ -40,16 +40,33 @@ TopMetal1 and TopVia1 grid are those of the production stepping, which
 sign-off's frozen check of the fix confirms. Its netlist is proved
 equivalent to the patched RTL.
 
+Release 1.5 adds the speed grade ``sorong_pcl_125``: a second
+implementation of the fix revision's function, closed with ``core_clk`` at
+125 MHz (8.0 ns) at the production margins, for the chip's faster grade. It
+drops into the same slot as the 115 MHz revisions: its outline, core, pins
+(names, layers, shapes and places), pin order on every edge, SRAM places and
+orientations and its TopMetal1 supply grid are those of the release 1.4
+base, which ``make dropin`` checks on its final database (and
+``make dropin-fault`` shows failing on a moved pin and on a moved SRAM).
+Its cells, clock tree and routing are its own, and so are its views: a
+block built for one grade does not stand in for the other. Its ports,
+budgets in nanoseconds and function are the fix revision's; only
+``core_clk`` is faster, and ``qm_clk`` stays at 100 MHz and scan shift at
+25 MHz.
+
 The pins, the outline and the SRAM placement did not move in release 1.4,
-and they are the same in all three revisions, so the tables below hold for
-each. ``make integration-tables`` wrote them from the base of run
+and they are the same in all three revisions and the speed grade, so the
+tables below hold for each. ``make integration-tables`` wrote them from the base of run
 release-1.4, and they equal, line for line, those that it wrote from the
 base of run release-1.3; only the tables' first comment line, which named
 that run, changed.
 
 The base views are written to build/flow/views by ``make views``, the
 ECO's views, with the same names, to build/eco/views by ``make eco-views``,
-and the fix's to build/fix/views by ``make fix-views``.
+the fix's to build/fix/views by ``make fix-views``, and the speed grade's to
+build/g125/views by ``make g125-views``, with its database, GDS, netlist
+and SPEFs beside them in build/g125 (``make g125-final``,
+``make g125-gds``). The grade's SDC views carry its 8.0 ns ``core_clk``.
 
 ==========================  ===================================================
 file                        contents

@@ -115,7 +115,8 @@ Clocks, resets and test
 ================  ==========================================================
 port              meaning
 ================  ==========================================================
-``core_clk``      115 MHz
+``core_clk``      115 MHz (8.695 ns) in the revisions base, eco and fix;
+                  125 MHz (8.0 ns) in the speed grade ``sorong_pcl_125``
 ``core_rst_n``    core reset, active low
 ``qm_clk``        100 MHz, asynchronous to ``core_clk``
 ``qm_rst_n``      congestion-side reset, active low
@@ -124,6 +125,20 @@ port              meaning
 ``scan_in``       eight scan chain inputs
 ``scan_out``      eight scan chain outputs
 ================  ==========================================================
+
+Throughput
+~~~~~~~~~~
+
+The block takes and returns one 128-bit word in every ``core_clk`` cycle
+and makes up to two lookups a cycle, with a fixed latency of 13 cycles at
+either clock. That is 14.72 Gb/s at 115 MHz and 16.0 Gb/s at 125 MHz,
+against the four OC-48c ports' 9.6 Gb/s of payload, with room for the host
+words. The
+testbench's workload run measures 14.721 Gb/s at 8.695 ns and 16.0 Gb/s at
+8.0 ns over its words; the specification's bounds are 14.7 and 15.97 Gb/s,
+which leave the bench's first and last cycles. The speed grade has the same
+ports, pins, function and timing budgets in nanoseconds, with a faster
+``core_clk``.
 
 Host commands
 -------------

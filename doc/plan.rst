@@ -637,9 +637,11 @@ more patch for timing, eco/g125_rtl.patch, applied to the grade's copy
 alone. That patch registers the header error events ahead of their count
 and port select, which now follow the registers on the way to the
 counters: the counters see the same events in the same cycle, so the
-function is the same cycle for cycle, and the patched bench passes on it at
-8.0 ns and at 8.695 ns (``make g125-bench-115``), with the latency of 13
-cycles. It was taken after the first implementation attempt, whose reports
+function is the same cycle for cycle. The patched bench passes on it at
+8.695 ns (``make g125-bench-115``), and at 8.0 ns in every run but
+``qm_reset``, which fails the same way on the fix's RTL without the patch
+(doc/verification.rst, "The 125 MHz speed grade"); the latency is 13 cycles
+in every run. It was taken after the first implementation attempt, whose reports
 named the path from the port select of the header context through the
 window checks into ``header_error_events`` as the one family that repair
 could not close (runs/grade-125.rst). Synthesis maps for delay with the
@@ -689,6 +691,15 @@ back at the edges that those nets have.
 The bitmaps read in about 5.4 ns and had 2.3 to 2.6 ns of read slack in
 release 1.4, so they need no lead; the paths into their enable pins from
 the compare had 0.27 to 0.84 ns and are the ones that a bitmap lead costs.
+
+The grade therefore drives each bank clock pin through one size-8 buffer
+from its trunk tap, where the base has two, which moves the bank one
+buffer stage (about 0.1 ns) further ahead of its read registers than the
+base's structure, and keeps the bitmaps' two (flow/g125_settings.tcl). With
+the read data's buffers sized for 8.0 ns the data takes 0.5 to 0.7 ns after
+A_DOUT, so the lead needed is at most about 0.2 ns with the margin; the
+routed grade gives 0.26 to 0.41 ns, and its address paths keep more than
+1.2 ns (runs/grade-125.rst, "SRAM clock lead").
 
 Power, clock and area targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -293,6 +293,36 @@ caught only by the neighbours of 0 and 1023, with 16 to 18 errors. The
 gate-level runs of the fix's netlists belong to its whole sign-off and are not
 part of these results.
 
+The 125 MHz speed grade
+-----------------------
+
+The grade runs the fix revision's patched bench, unchanged, with
+``core_clk`` at 8.0 ns (``+period_ns=8.0``, which sign-off adds from
+eco/g125_design.json), on the grade's RTL: the fix's RTL with
+eco/g125_rtl.patch, which registers the header error events ahead of their
+count and port select. Eleven of the twelve runs pass at 8.0 ns, with
+16.0 Gb/s, two lookups a cycle and a latency of 13 cycles in every run.
+
+The ``qm_reset`` run fails at 8.0 ns and stays in, listed in
+signoff/pending. The bench samples ``qm_cong_ready`` 1 ns after each
+``qm_clk`` edge and fails when it reads 1 while ``qm_rst_n`` is low. At
+8.0 ns its traffic asserts ``qm_rst_n`` at 7,709.00 ns, 0.63 ns after the
+``qm_clk`` edge at 7,708.37 ns (a copy of the bench with two prints, not
+kept, gave those times). ``qm_cong_ready`` is the register ``ready_q``,
+which the synchronized reset clears at the next ``qm_clk`` edge, so it
+stays 1 for up to one ``qm_clk`` cycle after an assertion. The plan says
+that it is 0 while ``qm_rst_n`` is low, so this is a fault of the RTL of
+every revision, not of the grade alone; at 8.695 ns the bench's assertions
+never fall in that window. Clearing the output with the reset is a
+function change and is left for a later revision.
+
+Because that run fails, sign-off cannot run the grade's mutants or its
+coverage (both need every run to pass) and fails the run on the grade's
+netlists; those rows are in signoff/pending too. ``make g125-bench-115``
+runs the same patched bench on the grade's RTL at 8.695 ns, where every run
+passes, with sign-off's design, bench, mutants and coverage checks: this
+judges the grade's RTL patch against the same bars, at the 115 MHz clock.
+
 Not checked
 -----------
 

@@ -81,3 +81,22 @@ release-1.4,global route (base; 0 overflow after 32 extra iterations),-0.036,-0.
 release-1.4,final (base; sign-off PASS; 707646.8 um2 of cells of which 8128.5 um2 spares; register skew 0.214 ns),0.008,0.000,0.020,0,0,2138548
 release-1.4,ECO (sign-off PASS; 740 spares unchanged),0.175,0.000,0.011,0,0,2143839
 release-1.4,fix (sign-off PASS; 44 spares rewired; 103 nets rerouted; no cell added removed moved or resized),0.175,0.000,0.011,0,0,2143839
+g125-trial,detailed placement (grade at 8.0 ns; fix RTL; speed script; clocks ideal),-0.981,-76.303,-0.097,,,2104254
+g125-area,detailed placement (grade at 8.0 ns; fix RTL; area script; clocks ideal),-0.858,-86.054,-0.080,,,2104200
+g125-trial,tree and its repair (attempt 1),-0.193,-1.216,0.045,,,2147259
+g125-unbuffer,tree: first setup repair with buffer removal (trial; not kept),-0.819,-16.0,,,,
+g125-skew,tree (trial: useful skew; no leaf qualified),-0.193,-1.216,0.045,,,
+g125-trial,global route and its repair (attempt 1),-0.619,-4.242,0.050,0,,
+g125-trial,detailed route and routed clock trim (attempt 1; stopped),-0.414,-3.298,-0.024,,,
+g125-rtl,detailed placement (attempt 2; grade RTL patch),-0.684,-61.244,-0.124,,,2099167
+g125-rtl,tree and its repair (attempt 2),-0.004,-0.004,0.048,,,2137681
+g125-rtl,global route and its repair (attempt 2),0.013,0.000,-0.003,0,,
+g125-rtl,detailed route and routed clock trim (attempt 2; stopped),-0.174,-0.552,-0.022,,,
+g125-margin,tree and its repair (attempt 3; margins 0.4 and 0.25 ns; banks one clock stage),0.124,0.000,0.048,,,2141885
+g125-margin,global route and its repair (attempt 3),0.141,0.000,0.044,0,,
+g125-margin,detailed route and routed clock trim (attempt 3),0.065,0.000,-0.023,,,
+g125-margin,final (attempt 3; flow extraction; utilization 50.63%; skew 0.252 ns),0.173,0.000,0.022,,,2157781
+release-1.5,final (base; sign-off PASS; post-route sizing round; 707654 um2 of cells of which 8128.5 um2 spares; register skew 0.214 ns),0.122,0.000,0.020,0,0,2138555
+release-1.5,ECO (sign-off PASS; 740 spares unchanged; 1.49% touched),0.175,0.000,0.011,0,0,
+release-1.5,fix (sign-off PASS; 103 nets rerouted; no cell added removed moved or resized),0.175,0.000,0.011,0,0,
+release-1.5,final (grade at 8.0 ns; sign-off FAIL on one SRAM input at 0.642 ns; open qm_reset rows; 726879 um2 of cells; skew 0.252 ns),0.173,0.000,0.022,0,0,2157780

@@ -2,7 +2,7 @@ name,figure,value
 sorong_pcl-base,bench_gbps,14.721
 sorong_pcl-base,bench_latency_cycles,13
 sorong_pcl-base,bench_peak_lookups,2
-sorong_pcl-base,cell_area_um2,707647
+sorong_pcl-base,cell_area_um2,707654
 sorong_pcl-base,core_area_um2,4.26193e+06
 sorong_pcl-base,die_area_um2,4.39202e+06
 sorong_pcl-base,excepted_endpoints,19
@@ -12,8 +12,8 @@ sorong_pcl-base,latency_spread_cycles,0
 sorong_pcl-base,max_delays_ns,8
 sorong_pcl-base,outline_aspect,1.59497
 sorong_pcl-base,period_ns,8.695
-sorong_pcl-base,power_mw,65.3779
-sorong_pcl-base,setup_slack_ns,0.007981
+sorong_pcl-base,power_mw,65.378
+sorong_pcl-base,setup_slack_ns,0.12173
 sorong_pcl-base,synth_cells,27068
 sorong_pcl-base,timed_endpoints,36294
 sorong_pcl-base,wire_length_um,3.32252e+06
@@ -23,7 +23,7 @@ sorong_pcl-eco,bench_peak_lookups,2
 sorong_pcl-eco,cell_area_um2,712938
 sorong_pcl-eco,core_area_um2,4.26193e+06
 sorong_pcl-eco,die_area_um2,4.39202e+06
-sorong_pcl-eco,eco_touched_pct,1.85847
+sorong_pcl-eco,eco_touched_pct,1.85306
 sorong_pcl-eco,excepted_endpoints,19
 sorong_pcl-eco,exceptions,11
 sorong_pcl-eco,hold_slack_ns,0.010706
@@ -31,7 +31,7 @@ sorong_pcl-eco,latency_spread_cycles,0
 sorong_pcl-eco,max_delays_ns,8
 sorong_pcl-eco,outline_aspect,1.59497
 sorong_pcl-eco,period_ns,8.695
-sorong_pcl-eco,power_mw,65.4666
+sorong_pcl-eco,power_mw,65.4667
 sorong_pcl-eco,setup_slack_ns,0.174977
 sorong_pcl-eco,synth_cells,27068
 sorong_pcl-eco,timed_endpoints,36294
@@ -44,7 +44,7 @@ sorong_pcl-fix,core_area_um2,4.26193e+06
 sorong_pcl-fix,die_area_um2,4.39202e+06
 sorong_pcl-fix,excepted_endpoints,19
 sorong_pcl-fix,exceptions,11
-sorong_pcl-fix,hold_slack_ns,0.010741
+sorong_pcl-fix,hold_slack_ns,0.010737
 sorong_pcl-fix,latency_spread_cycles,0
 sorong_pcl-fix,max_delays_ns,8
 sorong_pcl-fix,outline_aspect,1.59497
@@ -54,3 +54,20 @@ sorong_pcl-fix,setup_slack_ns,0.174944
 sorong_pcl-fix,synth_cells,26926
 sorong_pcl-fix,timed_endpoints,36294
 sorong_pcl-fix,wire_length_um,3.32954e+06
+sorong_pcl_125,bench_gbps,16
+sorong_pcl_125,bench_latency_cycles,13
+sorong_pcl_125,bench_peak_lookups,2
+sorong_pcl_125,cell_area_um2,726879
+sorong_pcl_125,core_area_um2,4.26193e+06
+sorong_pcl_125,die_area_um2,4.39202e+06
+sorong_pcl_125,excepted_endpoints,23
+sorong_pcl_125,exceptions,11
+sorong_pcl_125,hold_slack_ns,0.02188
+sorong_pcl_125,latency_spread_cycles,0
+sorong_pcl_125,max_delays_ns,8
+sorong_pcl_125,period_ns,8
+sorong_pcl_125,power_mw,71.8249
+sorong_pcl_125,setup_slack_ns,0.173307
+sorong_pcl_125,synth_cells,23679
+sorong_pcl_125,timed_endpoints,36068
+sorong_pcl_125,wire_length_um,3.35339e+06

@@ -6,191 +6,185 @@ manager, looks up every frame's circuit in a 2,048-entry table (two copies, eigh
 512 x 64 SRAMs), marks FECN and BECN from a 4,096-queue congestion bitmap (four
 256 x 16 two-port SRAMs), corrects the FCS of marked frames without buffering
 them, and answers in-band host commands. It is one flat level, `sorong_pcl`, in
-IHP SG13G2 at 115 MHz, with a fixed latency of 13 cycles. There is no
-hierarchy of hardened blocks, so flat timing is the block's own timing.
+IHP SG13G2 at 115 MHz, with a fixed latency of 13 cycles, and a second
+implementation of it, the speed grade `sorong_pcl_125`, runs at 125 MHz in
+the same slot. There is no hierarchy of hardened blocks, so flat timing is
+the block's own timing.
 
-![closed base](runs/routed.png)
+![routed speed grade](runs/grade-125.png)
 
-The picture is the base of run release-1.4 (`make routed-image`): the table banks in two
-columns on the flanks with their channels, the bitmaps at the south of the
-centre, and the cell density (red is dense) under the north edge, which
-carries the word streams and descriptors. The east edge has `qm_clk` and the
-congestion bus, the south edge scan.
+The picture is the speed grade of run release-1.5 (`make g125-image`): the
+table banks in two columns on the flanks with their channels, the bitmaps at
+the south of the centre, and the cell density (red is dense) under the north
+edge, which carries the word streams and descriptors. The east edge has
+`qm_clk` and the congestion bus, the south edge scan. The 115 MHz base of
+the same run is runs/routed.png (`make routed-image`).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 5addb63, and its figures come from run release-1.4: a
-`make signoff` in a clean clone of that commit with an empty build folder,
-started at 09:24 on 2026-12-24, with nothing pulled in
-(runs/release-1.4.rst). It puts spare cells into the base and shows that they
-serve: a third revision, `fix`, carries a small functional change into the
-production stepping's finished database in metal and vias alone.
+Release 1.5 adds the speed grade `sorong_pcl_125`: a second implementation
+of the fix revision's function, closed with `core_clk` at 125 MHz (8.0 ns)
+at the production margins, which drops into the same slot of the chip
+(runs/grade-125.rst, doc/plan.rst "The 125 MHz speed grade of release
+1.5"). The 115 MHz revisions `base`, `eco` and `fix` stay, are built by the
+same `make signoff` and keep their sign-off; the base gained setup margin.
 
-| revision | what it is | `make signoff` verdict |
+Run release-1.5 is `make signoff` in a clean clone of commit 4a75029 with
+an empty build folder, started by `scripts/release_run.sh`, whose status
+file recorded exit 2 (runs/release-1.5.rst):
+
+| revision | what it is | release-1.5 verdict |
 |---|---|---|
-| base | the first stepping, now with 51 spare clusters | SIGNOFF PASS, 29 checks passed |
+| base | the first stepping, with its spare cells, at 115 MHz | SIGNOFF PASS, 29 checks passed |
 | eco | the production stepping, delivered, function frozen | SIGNOFF PASS, 30 checks passed |
-| fix | the production stepping's metal-only successor, with the link-management rule | SIGNOFF PASS, 30 checks passed |
+| fix | the production stepping's metal-only successor | SIGNOFF PASS, 30 checks passed |
+| sorong_pcl_125 | the 125 MHz speed grade | SIGNOFF FAIL: electrical (one SRAM input at 0.642 ns against 0.595 ns); open: bench, coverage, mutants, gatesim (signoff/pending); 24 passed |
 
-`make signoff` ended at 11:44 with no failed target in its log, so it
-exited 0: every sign-off check and every own check passed, each fault run
-failing as it must, and signoff/pending is empty (runs/release-1.4.rst says
-how the exit status was read). Every target of release 1.4 is met. What
-stays open is listed under Status.
+The grade's one failure was fixed in commit 6169a73 (the post-route sizing
+round now also sizes up the driver of a pin over its transition limit), and
+run release-1.5b rebuilt the grade alone from that stage onward, from a copy
+of release-1.5's grade build, with its own checks and whole sign-off:
+@R15B@
 
-The commits after 5addb63 change only README.md, runs/ and doc/ (records,
-documents and the regenerated integration tables); no flow script,
-constraint, check or sign-off file. An earlier clean run of commit 2400656,
-release-1.4b, passed sign-off for all three revisions but exited 2: the
-clock-cells check's fault copy tried to move the clock pin of a spare flop,
-which is do-not-touch (ODB-0370). Commit 5addb63 leaves do-not-touch flops
-out of that copy and adds `make spares-frozen` and `make fix-image`
-(runs/release-1.4.rst).
+The grade is not signed off: its bench's `qm_reset` run fails at 8.0 ns
+on a fault of the RTL of every revision (`qm_cong_ready` clears one
+`qm_clk` edge after the qm reset asserts, where the plan says it is 0 while
+the reset is low), and with it sign-off cannot run the grade's mutants and
+coverage; those rows stand in signoff/pending. The grade's RTL meets the
+mutant and coverage bars under the same bench at 8.695 ns
+(`make g125-bench-115`).
 
-Release 1.3 is commit 8b0d221. It rebuilds with `make signoff` from a clean
-checkout of that commit (runs/release-1.3.rst). Release 1.2 is commit
-665e820 and release 1.1 is commit dd8c86c; each rebuilds the same way
-(runs/release-1.2.rst, runs/release-1.1.rst), and each was signed off against
-the outline limits of its time (a die of 4.44 to 4.62 mm2), which the
-specification has since replaced with 4.25 to 4.50 mm2. Release 1.0 is
-described in runs/release-1.0.rst.
+Release 1.4 is commit 5addb63 and rebuilds with `make signoff` from a clean
+checkout of it (runs/release-1.4.rst). Release 1.3 is commit 8b0d221,
+release 1.2 commit 665e820 and release 1.1 commit dd8c86c; each rebuilds
+the same way (runs/release-1.3.rst, runs/release-1.2.rst,
+runs/release-1.1.rst). Release 1.0 is described in runs/release-1.0.rst.
+The commits after 6169a73 change only README.md, runs/ and doc/.
 
 ## Targets and results
 
 The RTL of base and eco is that of commit 190373f (RTL freeze). The fix's is
-that RTL with eco/fix_rtl.patch, applied by make to a copy. The figures come
-from run release-1.4 (runs/release-1.4.rst), and runs/signoff.csv holds the
-recorded sign-off figures of the three revisions.
+that RTL with eco/fix_rtl.patch, and the grade's that with eco/g125_rtl.patch
+as well, applied by make to copies. The figures come from run release-1.5
+(runs/release-1.5.rst, runs/grade-125.rst) unless marked, and
+runs/signoff.csv holds the recorded sign-off figures.
 
-| target | specification | base | eco | fix | run |
+| target | specification | base | eco | fix | sorong_pcl_125 |
 |---|---|---|---|---|---|
-| throughput, lookups, latency | 14.7 Gb/s, 2 per cycle, 13 cycles fixed | 14.721 Gb/s, 2, 13 in every run | same RTL | patched bench, the same | bench |
-| setup, slow, both modes | 0 ns WNS | +0.008 ns | +0.175 ns | +0.175 ns | release-1.4 |
-| hold, slow and fast, both modes | 0 ns WNS (40 ps; eco and fix 60 ps uncertainty) | +0.020 ns | +0.011 ns | +0.011 ns | release-1.4 |
-| transition, capacitance, fanout, port buffers | 1.5 ns (eco and fix 1.0), SRAM inputs 0.595 ns; Liberty, 8; every switching port | 0 over | 0 over | 0 over | release-1.4 |
-| spare cells | 1 to 2% of the standard-cell area | 740 cells in 51 clusters, 8,128.5 um2, 1.15% | unchanged (`make spares-frozen`) | 44 used | release-1.4, runs/spares.rst |
-| standard cells other than spares | at most 708,000 um2 | 699,518 um2 | | | release-1.4 |
-| utilization with spares | 49 to 51% (make utilization) | 50.18% | frozen outline | frozen outline | release-1.4 |
-| outline, pins, SRAMs, grid | release 1.3's | 2,646.72 x 1,659.42 um, 4.392 mm2, 1.595; pins, SRAMs and grid unchanged | frozen | frozen | release-1.4 |
-| clock cells | at most 1,500 buffers on the clock nets, no delay cell, none under size 4, fanout 8 | 1,428, no delay cell, none under size 4, fanout 8 at most (make clock-cells) | same tree | same tree | release-1.4 |
-| core_clk register skew | 0.30 ns at slow and at fast (make clock-report) | 0.214 ns slow, 0.145 ns fast | 0.218 ns slow, 0.148 ns fast | same tree (frozen) | release-1.4 |
-| mean register insertion delay | 2.5 ns at slow | 2.070 ns | 2.071 ns | same tree (frozen) | release-1.4 |
-| clock network power | 16 mW on the workload (make clock-power) | 14.14 mW | 14.16 mW | | release-1.4 |
-| power | under 69 mW on the workload | 65.38 mW | 65.47 mW | 65.50 mW | release-1.4 |
-| scan | 8 balanced chains, spare flops in them | 8 chains of 822 or 823 flops, shift simulated | shift simulated | shift simulated | release-1.4 |
-| ECO size | 4% of cells, hold buffers under 10% of cell area | | 1.49% touched, 5 hold buffers (0.01%) | | release-1.4, runs/eco.rst |
-| fix | no cell added, removed, moved or resized; base layers, tree, pins, outline and TopMetal1 grid kept | | | 0 cells added, removed, moved or resized; base layers, clock tree, pins, pin order, outline, TopMetal1 and TopVia1 unchanged; 103 nets rerouted | release-1.4, runs/fix.rst |
-| static IR drop | 3% per rail | 0.044% (0.528 mV) | 0.046% (0.546 mV) | 0.046% (0.546 mV) | release-1.4 |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | release-1.4 |
-| mutants, coverage | 26 of 30 and 14 of 20, 90% | passed | same RTL | passed on the patched RTL | release-1.4, CI |
-
-Against release 1.3 the base gained 8,128.5 um2 of spares and lost 1,871 um2
-of other cells, and the register skew at slow fell from 0.297 to 0.214 ns
-(runs/release-1.4.rst has the before-and-after table).
+| clock | 115 MHz; grade 125 MHz | 8.695 ns | 8.695 ns | 8.695 ns | 8.0 ns |
+| throughput, lookups, latency | 14.7 Gb/s (grade 15.97), 2 per cycle, 13 cycles fixed | 14.721 Gb/s, 2, 13 in every run | same RTL | patched bench, the same | 16.0 Gb/s, 2, 13 in every run |
+| bench | every run passes | 12 of 12 | same RTL | 12 of 12 (patched bench) | 11 of 12: `qm_reset` fails at 8.0 ns (pending) |
+| mutants, coverage | 26 of 30 and 14 of 20, 90% | passed | same RTL | passed | cannot run at 8.0 ns (pending); at 8.695 ns 30 of 30, 19 of 20, lines 100%, branches 99.55% |
+| setup, slow, both modes | 0 ns WNS | +0.122 ns | +0.175 ns | +0.175 ns | +0.173 ns |
+| hold, slow and fast, both modes | 0 ns WNS (base 40 ps, others 60 ps uncertainty) | +0.020 ns | +0.011 ns | +0.011 ns | +0.022 ns |
+| transition, capacitance, fanout, port buffers | 1.5 ns (others 1.0), SRAM inputs 0.595 ns; Liberty, 8; every switching port | 0 over | 0 over | 0 over | 1 SRAM input at 0.642 ns in release-1.5; @R15B_ELEC@ |
+| spare cells | 1 to 2% of the standard-cell area | 740 cells, 51 clusters, 8,128.5 um2, 1.15% | unchanged (`make spares-frozen`) | 44 used | 754 cells, 52 clusters, 8,255.5 um2, 1.14% |
+| standard cells | base: others at most 708,000 um2; grade: at most 742,686 um2 with spares | 699,526 um2 without spares | | | 726,879 um2 with spares |
+| utilization with spares | 49 to 51% (make utilization) | 50.18% | frozen outline | frozen outline | 50.63% |
+| outline, pins, SRAMs, grid | release 1.4's | 2,646.72 x 1,659.42 um; unchanged | frozen | frozen | the same (`make dropin`) |
+| clock cells | at most 1,500 buffers, no delay cell, none under size 4, fanout 8 | 1,428 | same tree | same tree | 1,443 |
+| core_clk register skew | 0.30 ns at slow and at fast | 0.214, 0.145 ns | 0.218, 0.148 ns | same tree | 0.252, 0.135 ns |
+| mean register insertion delay | 2.5 ns at slow | 2.070 ns | 2.071 ns | same tree | 2.059 ns |
+| clock network power | base 16 mW, grade 17.4 mW | 14.14 mW | 14.16 mW | | 15.71 mW |
+| power | base under 69 mW, grade under 75 mW | 65.38 mW | 65.47 mW | 65.50 mW | 71.82 mW |
+| scan | 8 balanced chains, spare flops in them | 822 or 823 flops, shift simulated | shift simulated | shift simulated | 814 or 815 flops, shift simulated |
+| ECO size | 4% of cells, hold buffers under 10% | | 1.49% touched, 5 hold buffers | | |
+| fix | no cell added, removed, moved or resized | | | 0 of each; 103 nets rerouted | |
+| static IR drop | 3% per rail | 0.044% | 0.046% | 0.046% | 0.080% |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean |
 
 ## Status
 
-The base of release-1.4 passed the whole sign-off in both modes at the slow,
-typical and fast corners: SIGNOFF PASS. It carries 740 spare cells in 51
-clusters (8,128.5 um2, 1.15% of the standard-cell area), with 26 spare flops
-on the `core_clk` tree and in the eight chains, which stay balanced at 822
-and 823 flops and shift in `make scan-shift` (runs/spares.rst). Its other
-standard cells take 699,518 um2 and its utilization is 50.18%. It meets the
-clock targets of release 1.2: 1,428 buffers on the clock nets, with no delay
-cell, none under size 4 and no net over fanout 8, a `core_clk` register skew
-of 0.214 ns at slow and 0.145 ns at fast, a mean insertion delay of 2.070 ns
-at slow, 14.14 mW in the clock network and 65.38 mW for the block, against
-69 mW.
+Closed in release 1.5:
 
-The ECO revision, made by `make eco` from that base, passed the whole
-sign-off at the production stepping's limits (60 ps hold uncertainty, 1.0 ns
-transition): SIGNOFF PASS, with its logic, clock tree, pins, pin order,
-outline and TopMetal1 grid unchanged (sign-off's touched figure 1.86%). It
-touched 1.49% of the cells, added 5 hold buffers (0.01% of the cell area),
-and left every spare as it was (`make spares-frozen`: 740 compared, 0
-changed; runs/eco.rst).
+- The speed grade meets timing at 8.0 ns at the production margins (setup
+  +0.173 ns at slow, hold +0.022 ns), and every target of its clock tree,
+  area, power, scan, IR drop and drop-in place (table above). It took three
+  attempts, each recorded with its cause, fix and figures in
+  runs/grade-125.rst: the base flow at 8.0 ns left the header error events
+  at -0.41 ns; registering them ahead of their count (eco/g125_rtl.patch,
+  the same function cycle for cycle) brought that family to +0.013 ns at
+  global route; repair margins of 0.4 and 0.25 ns before routing and the
+  banks' clock one buffer earlier gave +0.173 ns routed.
+- The SRAM clock lead is set from Liberty's access time at the bank pins'
+  edge and load (doc/plan.rst): with one buffer ahead of each bank clock
+  pin the banks lead their read registers by 0.26 to 0.41 ns, the reads
+  have 0.24 to 0.45 ns of slack and the address and enable paths that pay
+  for it at least 1.28 ns (runs/grade-125.rst, "SRAM clock lead").
+- The base's setup margin went from +0.008 to +0.122 ns (Review of release
+  1.4, a), and `base`, `eco` and `fix` pass.
 
-The fix revision, made by `make fix` on the ECO's finished database, passed
-the whole sign-off at the same limits: SIGNOFF PASS, with 0 cells added,
-removed, moved or resized, the base layers, clock tree, pins, pin order,
-outline, TopMetal1 and TopVia1 unchanged, and 103 nets rerouted. It uses 44
-spares (21 gates on lookup lane 0, 21 gates and two size-4 buffers on
-lane 1), and its sign-off proves its layout equal to the
-patched RTL's synthesis (runs/fix.rst).
+Open and weak points:
 
-Open and weak points of release 1.4:
-
-- The base's setup margin is thin: +0.008 ns at slow, on the FCS path of
-  `u_rewrite` into `out_data[22]`, whose register is clocked 0.20 ns before
-  the launching one. The ECO and the fix read +0.175 ns.
-- The fix stage closes antennas by routing alone, as no diode may be added.
-  No antenna arose on its nets, so its path for a violation is not
-  exercised by any run.
-- 46 of the ECO's 119 first-round slow-edge nets still trace to drivers that
-  the tree stage's recovery sized down; they cross 1.0 ns only with routed
-  wire, and the limit there stays the placed estimate (runs/eco.rst).
-- The spare plan was judged by reach and count, not by a second functional
-  change: only the link-management change has been carried out on it.
+- The grade is not signed off. Its bench's `qm_reset` run fails at 8.0 ns;
+  the cause is the RTL of every revision (Release 1.5 above,
+  doc/verification.rst), and with it sign-off cannot run the grade's
+  mutants and coverage, and fails the `qm_reset` run on its netlists. These
+  four rows stand in signoff/pending. Clearing `qm_cong_ready` with the
+  reset itself is a function change, left for a later revision.
+- Release-1.5 exited 2 on the grade's slow SRAM input. The fix is in
+  commit 6169a73, and release-1.5b checked it on the grade alone, rebuilt
+  from its sizing stage on a copy of release-1.5's grade build; no single
+  clean `make signoff` of 6169a73 has run.
+- The grade's RTL differs from the fix's by eco/g125_rtl.patch. Its
+  equivalence cycle for cycle rests on the patched bench, which passes on
+  it at 8.695 ns, and on the design of the patch; no sequential equivalence
+  proof between the two RTLs was run.
+- The wording of the bench row in signoff/pending, "the RTL of every
+  revision behaves so", means that every revision's RTL has the one-cycle
+  clear described before it, not that the RTL meets the plan.
+- The fix stage closes antennas by routing alone; its path for a violation
+  is not exercised by any run. 46 of the ECO's first-round slow-edge nets
+  still trace to the tree stage's area recovery (runs/eco.rst).
 
 The project's own checks are `make scan-shift`, `make sram-pin-reset`,
 `make reset-sim`, `make reset-sim-routed`, `make utilization`,
 `make clock-report`, `make clock-cells`, `make clock-power`, for the ECO
 `make eco-frozen` and `make spares-frozen`, for the fix `make fix-bench-fault`
-and the scan shift and routed reset simulation on its netlist. Each check has
-a fault target that shows it failing. `make area-breakdown`,
-`make eco-hold-report`, `make slow-edge-trace` and `make fix-report` are
-reports: they judge no figure, and fail only when an input is missing or a
-row does not add up. `clock-report` judges the `core_clk` register skew at
-slow and fast and the mean insertion delay at slow. `clock-cells` traces the
-clock network from the two clock ports and counts its buffers, inverters and
-delay cells by master, with the fanout of every clock net. `clock-power` sums
-sign-off's per-instance power over those cells and the clock gates, so it
-runs after `signoff run`. The four-state reset simulation runs on netlists,
-because Icarus cannot elaborate the RTL (packed array parameters,
-loop-indexed writes to struct fields): `reset-sim` on the synthesized one and
-`reset-sim-routed` on the one written from the routed database, with scan
-off. It drives a word with two frame starts, so that lookup lane 1 reads its
-banks too, and it fails unless every table read register has left X. Both
-use the kit's cell models with 100 ps added to every flop and latch output,
-because with no delay at all a flop behind the clock tree can take the value
-its neighbour launched on the same edge. In the routed netlist `scan_out`
-shows the chain ends, some of which are SRAM read registers without reset,
-so there it is reported and not judged. Block-level metal density is not
-judged, because fill belongs to the chip.
+and the scan shift and routed reset simulation on its netlist, and for the
+grade the same checks on its build (`make g125-own-checks`,
+`make clock-power` on its table with its 17.4 mW limit) and
+`make dropin`. Each check has a fault target that shows it failing.
+`make area-breakdown`, `make eco-hold-report`, `make slow-edge-trace`,
+`make fix-report` and `make sram-lead` are reports: they judge no figure,
+and fail only when an input is missing or a row does not add up. The
+four-state reset simulation runs on netlists, because Icarus cannot
+elaborate the RTL (packed array parameters, loop-indexed writes to struct
+fields). Block-level metal density is not judged, because fill belongs to
+the chip.
 
 RTL freeze is declared at commit 190373f (doc/plan.rst, RTL freeze). After
 freeze an RTL change needs a reason from a report, a review or a failing test,
-written in its commit; the fix's change stands as a patch in eco/ and leaves
-rtl/ as it is.
+written in its commit; the fix's change and the grade's timing change stand
+as patches in eco/ and leave rtl/ as it is.
 
-## Review of release 1.3
+## Review of release 1.4
 
-- a. Skew margin. The rise from 0.248 to 0.297 ns at slow came from the early
-  end: one branch of a single leaf on a short trunk path, with every cell
-  above it at size 4, came 0.19 ns under the median, and the trim can only
-  slow a branch by sizing down. Such branches now get one more stage after
-  the trim, before and after routing (runs/clock-tree.rst, "Release 1.4:
-  early branches"). On release 1.3's own routed tree this gave 0.215 ns
-  against 0.294; release 1.4 reads 0.214 ns at slow and 0.145 ns at fast,
-  86 ps inside the 0.30 ns limit.
-- b. The ECO's slow edges. `make slow-edge-trace` follows each of the ECO's
-  first-round edges over 1.0 ns to its driver: on release 1.3, 92 of 169
-  nets hang on drivers that the tree stage's area recovery sized down. The
-  recovery now gives its old size back to every driver that it sized onto an
-  edge over 1.0 ns (379 in the release run). The ECO's first round found 459
-  slew violations (527 in release 1.3, 273 in release 1.2) and the ECO
-  touched 1.49% of the cells (1.84%); 46 of 119 nets still trace to the
-  recovery, because they cross 1.0 ns only with their routed wires. Holding
-  those would cost area in every revision to save budget that the ECO does
-  not need, so the limit stays at the placed estimate (runs/eco.rst,
-  "Release 1.4").
-- c. PDN-0110. The 24 warnings are slivers of 0.18 by 2.2 um where the core
-  grid's VSS Metal5 stripes end at the east bank column's halo under the
-  edge of a VSS TopMetal1 stripe. A TopVia1 needs 0.62 um of Metal5 and
-  1.26 um of TopMetal1 across, so none fits, and none belongs: both shapes
-  are one net, and each stripe reaches TopMetal1 at its full VSS crossings
-  every 100.8 um (runs/flow-pdn.rst, "PDN-0110 at the east bank column").
-  The grid stays, with the release 1.3 supply pins.
+- a. Base setup margin. The two size-1 buffers on the worst path,
+  `place11931` and `place11449`, were placed by global placement's
+  timing-driven repair at size 2 and sized down to 1 by the area recovery
+  of the tree stage. The post-route repair did not size them up because its
+  margin did not hold: its first step, the electrical repair, put a size-4
+  fanout buffer (`fanout18926`) behind `u_rewrite.s10_partial[5]`, whose nine
+  loads were over the fanout limit of 8, and the resizer times the nets of a
+  new buffer without wire (EST-0027). The setup repair then read +0.115 ns
+  on the path into `u_rewrite.out_data[22]`, over its 0.1 ns margin, and left
+  it; routed and extracted, it came out at +0.008 ns, 0.138 ns of it from
+  the new buffer's wire. The base flow now extracts the repaired database
+  and repairs setup once more by sizing alone (`make size`, 9_size), where
+  every net carries its routed parasitics and a resized cell keeps them. On
+  release 1.4's own post-route database this gave +0.122 ns at slow with the
+  hold unchanged (+0.020 ns), and run release-1.5 reads +0.122 ns;
+  `base`, `eco` and `fix` pass (runs/release-1.5.rst).
+- b. Release run status. `scripts/release_run.sh release-1.5` started the
+  run and wrote its commit, start, end and `make signoff`'s exit status to
+  build/release-1.5.status (runs/release-1.5.rst quotes it).
+- c. Records. doc/design_review.rst numbers each finding once: the release
+  1.4 findings are 17 to 20 and this release's 21 to 23. The locked patched
+  bench still prints its review line as "release 1.4 finding 15", which is
+  finding 19 (doc/verification.rst says so). `FIX_BUILD` is defined with `?=`
+  in each of scripts/fix_function.mk, scripts/fix_layout.mk and
+  scripts/grade.mk, which use it.
 
 ## Using it
 
@@ -207,9 +201,15 @@ It runs `signoff run signoff/sorong_pcl.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with its
 checks (`make ci-flow`), `signoff run --early` on the placed database, the
 floorplan check with its fault run, the fix revision's patched bench,
-coverage and mutants (`make ci-fix`), and the patched bench's fault run
-against the frozen RTL (`make fix-bench-fault`). It took 17 minutes, beside the release run, on a
-clean clone of commit 5addb63.
+coverage and mutants (`make ci-fix`), the patched bench's fault run against
+the frozen RTL (`make fix-bench-fault`), and for the speed grade its lock,
+design and bench checks with every bench run at 8.0 ns (`make ci-g125`) and
+`signoff run --early` on its synthesized netlist (`make g125-early`). For
+the grade, CI leaves out its flow after synthesis, its own checks, the
+drop-in check, `make g125-bench-115` (its RTL's mutants and coverage under
+the bench at 8.695 ns) and every check of its whole sign-off but lock,
+design, bench and the early constraint checks; `make signoff` runs them.
+@CITIME@
 
 | target | what it makes |
 |---|---|
@@ -225,7 +225,15 @@ clean clone of commit 5addb63.
 | `make fix-sources`, `make fix-synth` | the patched RTL and bench in build/fix/src, and the fix's synthesis netlist by the same script |
 | `make fix`, `make fix-views` | the fix revision in build/fix from the finished ECO database, metal only, and its views |
 | `make fix-report`, `make fix-image` | the fix's record (build/fix/reports/fix_record.txt) and runs/fix.png |
-| `make signoff` | the three revisions from a clean checkout to GDS and views, their own checks, and the whole `signoff run` of each (`--record`), side by side |
+| `make size` | the base's second post-route repair, by sizing on re-extracted parasitics (build/flow/9_size.odb) |
+| `make sram-lead` | a report: each SRAM port's clock lead, its worst read path and the worst path into its inputs at slow, on the final parasitics (build/flow/reports/sram_lead.tsv) |
+| `make g125-sources` | the speed grade's sources in build/g125/src: the fix's patched copies with eco/g125_rtl.patch |
+| `make g125-STAGE` | any stage, view or check of the base flow for the speed grade, in build/g125 with its period, constraints and settings: `g125-place`, `g125-final`, `g125-gds`, `g125-views`, `g125-utilization`, `g125-clock-report` (with `CLOCK_SDC_PREFIX=g125_`), `g125-sram-lead` |
+| `make g125-own-checks`, `make g125-bench-115` | the grade's own checks with their fault runs and its area breakdown; its RTL under the patched bench at 8.695 ns with sign-off's mutants and coverage |
+| `make dropin`, `make dropin-fault` | the grade's final database against the base's: outline, core, pins, pin order, SRAM places and grid; the fault run moves a pin and an SRAM |
+| `make g125-image` | runs/grade-125.png |
+| `make signoff` | the three revisions and the speed grade from a clean checkout to GDS and views, their own checks, and the whole `signoff run` of each (`--record`), side by side, then the drop-in check |
+| `scripts/release_run.sh NAME` | `make signoff` with its log in build/NAME.log and its commit, times and exit status in build/NAME.status |
 | `make integration-tables` | the pin and SRAM tables of doc/integration.rst, from the final database |
 | `make routed-image`, `make placed-image`, `make spares-image` | runs/routed.png, runs/placed.png and runs/spares.png |
 
@@ -235,11 +243,11 @@ clean clone of commit 5addb63.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | testbench and reference model |
-| constraints/ | SDC for `func` and `shift`, and the ECO's |
-| eco/ | the fix revision's patches of the RTL and bench, and its design file |
+| constraints/ | SDC for `func` and `shift`, the ECO's and the speed grade's |
+| eco/ | the fix revision's patches of the RTL and bench, the speed grade's RTL patch, and their design files |
 | flow/ | one script per stage, the spares, the ECO, the fix, CI checks |
 | scripts/ | floorplan check, the project's own sign-off scripts, the integration tables and the IR feed points |
-| signoff/ | sign-off configuration (variants base, eco and fix), locked limits, pending list |
+| signoff/ | sign-off configurations (sorong_pcl with variants base, eco and fix; sorong_pcl_125), what they share (block.toml), locked limits, pending list |
 | doc/ | specification, interface, integration notes, review table, verification plan |
 | runs/ | run table, sign-off record and run records |
 
@@ -252,15 +260,24 @@ clean clone of commit 5addb63.
   no rule, so this stays an integration risk.
 - The table SRAM's Liberty view gives its outputs a capacitance limit of
   6.4e-14 pF, which no load meets; those pins are held to the 64 fF that its
-  tables reach instead (signoff/sorong_pcl.toml).
+  tables reach instead (signoff/block.toml).
 - The clock tree copies clock gates into local parts, so 92 gates of the RTL
   become 224 cells in the layout; the copies share their gate's enable and
   test enable, and sign-off's equivalence check proves the result.
-- The base's setup slack at slow is +0.008 ns (release 1.3: +0.072 ns). The
-  worst path runs through the FCS logic into `u_rewrite.out_data`, whose
-  register is clocked 0.20 ns before the launching one, with two size-1
-  buffers driving 0.17 and 0.18 pF on it (runs/release-1.4.rst). The ECO
-  reads +0.175 ns.
+- `qm_cong_ready` is a register that the synchronized qm reset clears at
+  the next `qm_clk` edge, so it stays 1 for up to one `qm_clk` cycle after
+  `qm_rst_n` falls, where the plan says it is 0 while the reset is low. This
+  holds for every revision; the patched bench's `qm_reset` run shows it at
+  8.0 ns only (doc/verification.rst, "The 125 MHz speed grade").
+- The speed grade's RTL carries one patch for timing that the 115 MHz
+  revisions do not (eco/g125_rtl.patch): the header error events are
+  registered ahead of their count and port select. The function is the same
+  cycle for cycle, which the patched bench shows at 8.695 ns; no formal
+  sequential equivalence between the two RTLs was run.
+- repair_design stops (RSZ-3006) when it would buffer a group of loads that
+  holds a do-not-touch spare flop's pin; the flow then repairs again with the
+  spare flops free and holds them again. The grade's trials hit it on the
+  scan enable net; the base's runs never did.
 - The area recovery after the tree (`repair_timing -recover_power`) takes no
   setup margin of its own; the setup repair after it restores the stage's
   0.1 ns margin. It now keeps edges under 1.0 ns on placed parasitics only,
