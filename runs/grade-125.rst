@@ -206,7 +206,11 @@ transitions; it does from commit 6169a73, which sizes the driver up on the
 extracted parasitics (``wire16621``, size 8 to 16). Run release-1.5b rebuilt
 the grade from that round onward (runs/release-1.5.rst).
 
-RESULTS-15B
+Release-1.5b's sign-off of the grade: SIGNOFF OPEN, 25 checks passed,
+electrical among them, and open only the four rows of signoff/pending
+(bench, coverage, mutants and gatesim, all from the ``qm_reset`` run at
+8.0 ns). Its figures are those below but for 726,901 um2 of standard cells
+(the one larger buffer) and a block power of 71.824 mW.
 
 Figures of the grade (run release-1.5 unless marked), against the 115 MHz
 base of the same run:

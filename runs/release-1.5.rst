@@ -63,7 +63,27 @@ onward (the only stage whose script changed), with its views, own checks,
 ``make g125-bench-115`` and its whole sign-off, and ``make dropin
 dropin-fault`` followed. Its status file:
 
-RELEASE-15B
+.. code-block:: text
+
+   run release-1.5b
+   commit 6169a73eff4f1fb573a866a2025d08abf4edd9d5
+   start 2026-12-24T19:51:48Z
+   end 2026-12-24T20:43:58Z
+   make signoff-g125 exit 0
+   make dropin dropin-fault exit 0
+
+.. code-block:: text
+
+   SIGNOFF OPEN sorong_pcl_125 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record
+
+The electrical check passed; the sizing round took ``wire16621`` from size
+8 to 16 and left no pin over its limit, with setup +0.173 ns and hold
++0.022 ns as before, and utilization 50.63% (726,901 um2 of cells). Every
+own check of the grade passed with its fault run, and so did
+``make g125-bench-115``, the clock network power (15.705 mW of 71.824 mW)
+and ``make dropin`` with its fault run. The four open checks are the rows
+of signoff/pending. Its recorded figures replace the grade's rows of
+release-1.5 in runs/signoff.csv.
 
 The base, the ECO and the fix of release-1.5 stand for commit 6169a73 as
 they are: their stage scripts produce the same databases there, since the

@@ -100,3 +100,4 @@ release-1.5,final (base; sign-off PASS; post-route sizing round; 707654 um2 of c
 release-1.5,ECO (sign-off PASS; 740 spares unchanged; 1.49% touched),0.175,0.000,0.011,0,0,
 release-1.5,fix (sign-off PASS; 103 nets rerouted; no cell added removed moved or resized),0.175,0.000,0.011,0,0,
 release-1.5,final (grade at 8.0 ns; sign-off FAIL on one SRAM input at 0.642 ns; open qm_reset rows; 726879 um2 of cells; skew 0.252 ns),0.173,0.000,0.022,0,0,2157780
+release-1.5b,final (grade alone from its sizing stage at 6169a73; sign-off OPEN on the four qm_reset rows; electrical clean; 726901 um2 of cells),0.173,0.000,0.022,0,0,2157802

@@ -44,7 +44,9 @@ The grade's one failure was fixed in commit 6169a73 (the post-route sizing
 round now also sizes up the driver of a pin over its transition limit), and
 run release-1.5b rebuilt the grade alone from that stage onward, from a copy
 of release-1.5's grade build, with its own checks and whole sign-off:
-@R15B@
+SIGNOFF OPEN, 25 checks passed, electrical among them, open only the four
+rows of signoff/pending; `make signoff-g125` and `make dropin dropin-fault`
+both exited 0 (runs/release-1.5.rst, "Release 1.5b").
 
 The grade is not signed off: its bench's `qm_reset` run fails at 8.0 ns
 on a fault of the RTL of every revision (`qm_cong_ready` clears one
@@ -77,7 +79,7 @@ runs/signoff.csv holds the recorded sign-off figures.
 | mutants, coverage | 26 of 30 and 14 of 20, 90% | passed | same RTL | passed | cannot run at 8.0 ns (pending); at 8.695 ns 30 of 30, 19 of 20, lines 100%, branches 99.55% |
 | setup, slow, both modes | 0 ns WNS | +0.122 ns | +0.175 ns | +0.175 ns | +0.173 ns |
 | hold, slow and fast, both modes | 0 ns WNS (base 40 ps, others 60 ps uncertainty) | +0.020 ns | +0.011 ns | +0.011 ns | +0.022 ns |
-| transition, capacitance, fanout, port buffers | 1.5 ns (others 1.0), SRAM inputs 0.595 ns; Liberty, 8; every switching port | 0 over | 0 over | 0 over | 1 SRAM input at 0.642 ns in release-1.5; @R15B_ELEC@ |
+| transition, capacitance, fanout, port buffers | 1.5 ns (others 1.0), SRAM inputs 0.595 ns; Liberty, 8; every switching port | 0 over | 0 over | 0 over | 1 SRAM input at 0.642 ns in release-1.5; 0 over in release-1.5b |
 | spare cells | 1 to 2% of the standard-cell area | 740 cells, 51 clusters, 8,128.5 um2, 1.15% | unchanged (`make spares-frozen`) | 44 used | 754 cells, 52 clusters, 8,255.5 um2, 1.14% |
 | standard cells | base: others at most 708,000 um2; grade: at most 742,686 um2 with spares | 699,526 um2 without spares | | | 726,879 um2 with spares |
 | utilization with spares | 49 to 51% (make utilization) | 50.18% | frozen outline | frozen outline | 50.63% |
@@ -209,7 +211,8 @@ the grade, CI leaves out its flow after synthesis, its own checks, the
 drop-in check, `make g125-bench-115` (its RTL's mutants and coverage under
 the bench at 8.695 ns) and every check of its whole sign-off but lock,
 design, bench and the early constraint checks; `make signoff` runs them.
-@CITIME@
+It took 17 minutes on a clean clone of commit 6169a73, beside the
+release-1.5b run.
 
 | target | what it makes |
 |---|---|
