@@ -5,12 +5,14 @@
 G125_BUILD ?= build/g125
 G125_DESIGN := eco/g125_design.json
 # The grade's sources: the fix revision's patched copies, with the grade's own
-# RTL patch for timing (the header error events registered ahead of their
-# count and port select, the same function cycle for cycle), in the folder
-# that eco/g125_design.json names
+# RTL patches, in the folder that eco/g125_design.json names. g125_rtl.patch,
+# for timing: the header error events registered ahead of their count and port
+# select, the same function cycle for cycle. g125_reset.patch: qm_cong_ready
+# cleared by the synchronized qm reset as it asserts rather than at the next
+# qm_clk edge, the same state at every edge
 G125_SOURCES := build/g125/src
 G125_STAMP := $(G125_SOURCES)/patched
-G125_PATCHES := eco/g125_rtl.patch
+G125_PATCHES := eco/g125_rtl.patch eco/g125_reset.patch
 # The fix's build folder, as scripts/fix_function.mk also defines it
 FIX_BUILD ?= build/fix
 G125_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G125_DESIGN)"))["files"]))')
@@ -116,9 +118,9 @@ g125-early: g125-sources
 g125-image: g125-sources
 	$(MAKE) routed-image $(G125_FLOW) ROUTED_IMAGE=runs/grade-125.png
 
-# The grade's RTL under the patched bench at 115 MHz as well: its design and
-# bench checks, and its mutants and coverage, which the grade's own sign-off
-# cannot judge while the bench's qm_reset run fails at 8.0 ns (signoff/pending)
+# The grade's RTL under the patched bench at the fix's clock as well (8.695
+# ns): its design and bench checks, mutants and coverage, so that both benches
+# are seen to pass unchanged on the grade's RTL
 .PHONY: g125-bench-115
 g125-bench-115: g125-sources
 	signoff run $(SIGNOFF_CONFIG) -D variant=g125_115 --only design,bench,mutants,coverage -j 4 --out build/signoff-g125-115
