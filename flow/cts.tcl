@@ -89,11 +89,11 @@ recover_area 1.0 $::design_max_slew
 unset_dont_touch $clock_cells
 repair_design_held 10
 repair_setup
-repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
+repair_hold_held -hold_margin 0.05 -skip_buffer_removal -verbose
 # Useful skew where a path family ends early (a build's setting, off in the base)
 if {$::useful_skew_stage ne ""} {
     if {[delay_failing_leaves core_clk 0.1 $::useful_skew_stage $::useful_skew_spread]} {
-        repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
+        repair_hold_held -hold_margin 0.05 -skip_buffer_removal -verbose
     }
 }
 detailed_placement

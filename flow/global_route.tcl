@@ -83,7 +83,7 @@ if {[remove_rebuffer_chains 4]} {
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $::groute_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 }
-repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
+repair_hold_held -hold_margin 0.05 -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -189,7 +189,7 @@ proc repair_routed {prefix setup_margin hold_margin {sizing_first 0}} {
     }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+    repair_hold_held -hold_margin $hold_margin -skip_buffer_removal -verbose
     set_dont_use $delay_cells
 
     # After sizing, repair_design can stop on a resized cell's net whose
@@ -265,7 +265,7 @@ proc repair_routed_sizing {prefix setup_margin hold_margin} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal \
         -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
-    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+    repair_hold_held -hold_margin $hold_margin -skip_buffer_removal -verbose
     set_dont_use $delay_cells
     size_slow_edge_drivers
     legalize_changed

@@ -117,28 +117,56 @@ proc recover_area {limit design_limit} {
     puts "area recovery: drivers on edges over $limit ns, $slow_before before and $slow_after after"
 }
 
-# Electrical repair with the spare flops held. The spare flops are
-# do-not-touch from the tree on, and repair_design stops (RSZ-3006) when it
-# would put a buffer ahead of a group of loads that holds one of their pins:
-# in the 125 MHz grade's trials it split the scan enable net, whose loads
-# include every spare flop's SCE pin. The repair then runs again with the
-# spare flops free, and they are held again after it. In a build where the
-# first repair goes through, nothing changes.
+# The spare flops are do-not-touch from the tree on. A repair that would
+# put a buffer ahead of a group of loads that holds one of their pins stops:
+# repair_design with RSZ-3006 (in the 125 MHz grade's trials on the scan
+# enable net, whose loads include every spare flop's SCE pin), and
+# repair_timing -hold with RSZ-3009 after RSZ-3015 (run release-1.5c of the
+# grade, at global route: the scan data net from u_lane0.entry3_q[15] into
+# spare_18_flop/SCD). Such a repair runs again with the spare flops free, and
+# they are held again after it; a freed spare flop that the repair resized
+# or moved stops the stage. In a build where the first repair goes through,
+# nothing changes.
+proc free_spare_flops {} {
+    set spare_flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_*_flop [$inst getName]] && [$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend spare_flops [list $inst [[$inst getMaster] getName] [$inst getLocation]]
+        }
+    }
+    return $spare_flops
+}
+
+proc hold_spare_flops {spare_flops what} {
+    foreach entry $spare_flops {
+        lassign $entry inst master location
+        if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+            error "$what changed the freed spare flop [$inst getName]"
+        }
+        $inst setDoNotTouch 1
+    }
+    puts "$what: [llength $spare_flops] spare flops freed for the repair and held again"
+}
+
 proc repair_design_held {margin} {
     if {![catch {repair_design -slew_margin $margin -cap_margin $margin} message]} {
         return
     }
     puts "repair_design stopped ($message); again with the spare flops free"
-    set spare_flops {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match spare_*_flop [$inst getName]] && [$inst isDoNotTouch]} {
-            $inst setDoNotTouch 0
-            lappend spare_flops $inst
-        }
-    }
+    set spare_flops [free_spare_flops]
     repair_design -slew_margin $margin -cap_margin $margin
-    foreach inst $spare_flops {
-        $inst setDoNotTouch 1
+    hold_spare_flops $spare_flops repair_design
+}
+
+# Hold repair with the spare flops held (above); the arguments are those of
+# repair_timing -hold
+proc repair_hold_held {args} {
+    if {![catch {repair_timing -hold {*}$args} message]} {
+        return
     }
-    puts "repair_design: [llength $spare_flops] spare flops freed for the repair and held again"
+    puts "repair_timing -hold stopped ($message); again with the spare flops free"
+    set spare_flops [free_spare_flops]
+    repair_timing -hold {*}$args
+    hold_spare_flops $spare_flops "repair_timing -hold"
 }
