@@ -145,9 +145,18 @@ for {set x [expr {$core_x0 + $spare_pitch / 2}]} {$x < $core_x1} {set x [expr {$
 set clock_net [[$block findBTerm core_clk] getNet]
 set enable_net [[$block findBTerm scan_en] getNet]
 # The core reset lost its name when placement took out synthesis's buffers.
-# It is the net within three gates of the synchronizer's last stage with the
-# largest buffer tree behind it.
-proc tree_loads {net} {
+# It is the net within four gates of the synchronizer's last stage that
+# reaches the most flop reset pins through its buffer tree, the buffer tree's
+# size deciding a tie. The size alone, within three gates, chose the wrong
+# polarity once: in run release-1.5d the grade's synthesis put the inverted
+# reset (an a21oi output with 467 loads) nearest the synchronizer and the
+# reset itself (644 flop reset pins) behind a placement buffer and an
+# inverter, four gates on, so every spare flop was held in reset and the scan
+# shift stopped in every chain. On that database this rule takes the reset
+# (_12397_), and on the base's of the same run the net that it took before.
+# The loads behind a net through its buffer tree: every load, or with
+# reset_pins only the flops' reset pins
+proc tree_loads {net {reset_pins 0}} {
     set count 0
     foreach term [$net getITerms] {
         if {![$term isInputSignal]} {
@@ -156,8 +165,8 @@ proc tree_loads {net} {
         set inst [$term getInst]
         set output [$inst findITerm X]
         if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
-            incr count [tree_loads [$output getNet]]
-        } else {
+            incr count [tree_loads [$output getNet] $reset_pins]
+        } elseif {!$reset_pins || ([[$term getMTerm] getName] eq "RESET_B" && [[$inst getMaster] isSequential])} {
             incr count
         }
     }
@@ -177,8 +186,9 @@ if {[llength $sync_flop] != 1} {
 }
 set reset_net ""
 set reset_loads 0
+set reset_pins 0
 set front [list [[lindex $sync_flop 0] findITerm Q]]
-for {set depth 0} {$depth < 3} {incr depth} {
+for {set depth 0} {$depth < 4} {incr depth} {
     set next {}
     foreach output $front {
         set net [$output getNet]
@@ -192,9 +202,11 @@ for {set depth 0} {$depth < 3} {incr depth} {
             foreach out [[$term getInst] getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend next $out
+                    set pins [tree_loads [$out getNet] 1]
                     set loads [tree_loads [$out getNet]]
-                    if {$loads > $reset_loads} {
+                    if {$pins > $reset_pins || ($pins == $reset_pins && $loads > $reset_loads)} {
                         set reset_net [$out getNet]
+                        set reset_pins $pins
                         set reset_loads $loads
                     }
                 }
@@ -203,10 +215,10 @@ for {set depth 0} {$depth < 3} {incr depth} {
     }
     set front $next
 }
-if {$reset_loads < 100} {
-    error "no core reset net found behind the synchronizer ($reset_loads loads at most)"
+if {$reset_pins < 100} {
+    error "no core reset net found behind the synchronizer ($reset_pins flop reset pins at most)"
 }
-puts "spare flop reset: net [$reset_net getName], $reset_loads loads"
+puts "spare flop reset: net [$reset_net getName], $reset_pins flop reset pins, $reset_loads loads"
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set spare_area 0.0
 set spare_flops 0
