@@ -273,6 +273,20 @@ proc repair_routed_sizing {prefix setup_margin hold_margin} {
     finish_route $prefix
 }
 
+# The pins over their transition limit at any loaded corner
+proc slew_violator_pins {} {
+    with_output_to_variable report {
+        report_check_types -max_slew -violators
+    }
+    set names {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
 # Drivers of pins over their transition limit on extracted parasitics take
 # the next size of their cell, up to three rounds. The first round's
 # rerouting can leave such a pin: in run release-1.5 the grade's
@@ -283,14 +297,8 @@ proc repair_routed_sizing {prefix setup_margin hold_margin} {
 proc size_slow_edge_drivers {} {
     set block [ord::get_db_block]
     for {set round 0} {$round < 3} {incr round} {
-        with_output_to_variable report {
-            report_check_types -max_slew -violators
-        }
         set drivers [dict create]
-        foreach line [split $report "\n"] {
-            if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-                continue
-            }
+        foreach name [slew_violator_pins] {
             set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
             if {$net eq ""} {
                 continue
@@ -329,4 +337,40 @@ proc size_slow_edge_drivers {} {
             break
         }
     }
+    buffer_slow_loads
+}
+
+# Pins still over their limit once their driver is at its largest size get a
+# size-8 buffer of their own beside them, which takes the long wire's delay
+# on its input, under the design's edge limit, and drives the pin over a
+# short one. In run release-1.5e the grade's
+# u_lane1.u_bank2.u_sram/A_DIN[27] read 0.405 ns against the SRAM's 0.38 ns
+# at fast (0.485 against 0.476 at typical) behind a size-16 buffer that
+# stood at its driver, 0.2 mm away.
+proc buffer_slow_loads {} {
+    set loads [dict create]
+    foreach name [slew_violator_pins] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict lappend loads [get_full_name $net] $name
+        }
+    }
+    set buffered 0
+    dict for {net_name pins} $loads {
+        set iterm [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            continue
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name slow_load -net_name slow_load_net
+        puts "slow load: [join $pins] buffered beside the pin"
+        incr buffered
+    }
+    puts "slow loads buffered: $buffered nets"
 }
