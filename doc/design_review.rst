@@ -150,26 +150,45 @@ A reading of the 125 MHz speed grade's plan and proposed limits against the
 requirements found one fault of medium severity and two of low severity.
 The plan and the limits were changed for each.
 
-===  ========  ==============================  ==================================  ==========================
+===  ========  ==============================  ==================================  ============================
 #    severity  failing case                    fix                                 covered by
-===  ========  ==============================  ==================================  ==========================
-21   medium    The grade's outline was held    The grade's limits fix the die at   the grade's sign-off
-               to a range of area and aspect,  release 1.4's 2,646.72 x 1,659.42   goals ``die_width_um`` and
-               and its pins and SRAMs not at   um; ``make dropin`` holds the       ``die_height_um``;
-               all: a grade at 2,620 x 1,640   grade's final database against the  ``make dropin`` and
-               um passes both, yet             base's on outline, core, pins       ``make dropin-fault``,
-               ``core_clk`` moves 20 um and    (name, layer, shape, place), pin    which fails on a pin
-               the east edge 40 um.            order on each edge, SRAM places     moved ten sites and on an
-                                               and orientations, and the grid.     SRAM moved one site
-22   low       The bank read budget was taken  The SRAM clock lead is set from     the grade's sign-off
-               at an ideal clock: A_CLK to     Liberty's access time at the bank   timing; the bank read and
-               A_DOUT is 6.50 ns at the bank   pins' clock edge and load, and paid address paths at slow in
-               pins' clock edge and load, not  for from the slack of the paths     runs/grade-125.rst
-               6.42 ns, and the pins'          into the bank address and enable    (``make g125-sram-lead``)
-               negative setup does not pay     pins (doc/plan.rst, "The 125 MHz
-               for a lead.                     speed grade").
+===  ========  ==============================  ==================================  ============================
+21   medium    The grade's outline was held    The grade's limits fix the die at   the grade's sign-off goals
+               to a range of area and aspect,  release 1.4's 2,646.72 x 1,659.42   ``die_width_um`` and
+               and its pins and SRAMs not at   um; ``make dropin`` holds the       ``die_height_um``; ``make
+               all: a grade at 2,620 x 1,640   grade's final database against the  dropin`` and ``make
+               um passes both, yet             base's on outline, core, pins       dropin-fault``, which fails
+               ``core_clk`` moves 20 um and    (name, layer, shape, place), pin    on a pin moved ten sites and
+               the east edge 40 um.            order on each edge, SRAM places     on an SRAM moved one site
+                                               and orientations, and the grid.
+22   low       The bank read budget was taken  The SRAM clock lead is set from     the grade's sign-off timing;
+               at an ideal clock: A_CLK to     Liberty's access time at the bank   the bank read and address
+               A_DOUT is 6.50 ns at the bank   pins' clock edge and load, and      paths at slow in
+               pins' clock edge and load, not  paid for from the slack of the      runs/grade-125.rst (``make
+               6.42 ns, and the pins'          paths into the bank address and     g125-sram-lead``)
+               negative setup does not pay     enable pins (doc/plan.rst, "The
+               for a lead.                     125 MHz speed grade").
 23   low       The grade's cell-area ceiling   The ceiling is computed once from   ``make g125-utilization``
-               came from an estimated core     release 1.4's measured core:        (49 to 51%) on the routed
-               (742,000 um2 against about      0.51 x 4,261,935 - 1,430,901 =      grade
-               761,000 um2 at 51%).            742,686 um2.
-===  ========  ==============================  ==================================  ==========================
+               came from an estimated core     release 1.4's measured core: 0.51   (49 to 51%) on the routed
+               (742,000 um2 against about      x 4,261,935 - 1,430,901 = 742,686   grade
+               761,000 um2 at 51%).            um2.
+===  ========  ==============================  ==================================  ============================
+
+The grade's bench at 8.0 ns found one more fault, in the RTL of every
+revision, while the grade was built.
+
+===  ========  ==============================  ==================================  ============================
+#    severity  failing case                    fix                                 covered by
+===  ========  ==============================  ==================================  ============================
+24   medium    ``qm_cong_ready`` is a          The grade's copy clears the flag    the patched bench's
+               register that the synchronized  with the synchronized reset as it   ``qm_reset`` run at 8.0 ns
+               qm reset clears at the next     asserts (eco/g125_reset.patch);     on the grade's RTL and
+               ``qm_clk`` edge, so it reads 1  every register keeps its value at   netlists, which failed
+               for up to one cycle with        every edge. The 115 MHz revisions'  without the patch; the 115
+               ``qm_rst_n`` low, and an        RTL is frozen and keeps the fault   MHz revisions' fault stands
+               update offered at that edge is  (README, Limitations); the resend   as a limitation
+               lost. At 8.0 ns the             that the interface asks for after
+               ``qm_reset`` run asserts the    a reset restores a lost update.
+               reset 0.63 ns after an edge
+               and fails.
+===  ========  ==============================  ==================================  ============================

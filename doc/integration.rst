@@ -50,9 +50,10 @@ base, which ``make dropin`` checks on its final database (and
 ``make dropin-fault`` shows failing on a moved pin and on a moved SRAM).
 Its cells, clock tree and routing are its own, and so are its views: a
 block built for one grade does not stand in for the other. Its ports,
-budgets in nanoseconds and function are the fix revision's; only
-``core_clk`` is faster, and ``qm_clk`` stays at 100 MHz and scan shift at
-25 MHz.
+budgets in nanoseconds and function are the fix revision's, but for
+``qm_cong_ready``, which falls as ``qm_rst_n`` asserts rather than at the
+next ``qm_clk`` edge ("Clocks and resets", below). Only ``core_clk`` is
+faster; ``qm_clk`` stays at 100 MHz and scan shift at 25 MHz.
 
 The pins, the outline and the SRAM placement did not move in release 1.4,
 and they are the same in all three revisions and the speed grade, so the
@@ -238,7 +239,12 @@ transfer while the logic behind it is in reset.
   0. The ``qm_clk`` side runs on and the bitmaps keep their contents.
 
 ``qm_rst_n`` alone
-  While it is low, ``qm_cong_ready`` is 0 and no update is taken. After the
+  While it is low, ``qm_cong_ready`` is 0 and no update is taken. In the
+  speed grade the flag falls as the reset asserts. In the 115 MHz revisions
+  it falls at the first ``qm_clk`` edge after the assertion, so it can read
+  1 for up to one ``qm_clk`` cycle with the reset low, and an update offered
+  at that edge is lost (README, Limitations); the resend after the reset
+  restores it. After the
   release the ``qm_clk`` side clears all four bitmaps (256 cycles) and then
   raises ``qm_cong_ready``. The core side stops marking within three
   ``core_clk`` cycles of the reset and starts again once the cleared bitmaps

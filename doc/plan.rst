@@ -632,20 +632,27 @@ Sources
 ~~~~~~~
 
 The grade is built from the fix revision's sources: rtl/ and tb/ with
-eco/fix_rtl.patch and eco/fix_tb.patch, applied by make to copies, and one
-more patch for timing, eco/g125_rtl.patch, applied to the grade's copy
-alone. That patch registers the header error events ahead of their count
+eco/fix_rtl.patch and eco/fix_tb.patch, applied by make to copies, and two
+more patches applied to the grade's copy alone. The first, for timing,
+eco/g125_rtl.patch, registers the header error events ahead of their count
 and port select, which now follow the registers on the way to the
 counters: the counters see the same events in the same cycle, so the
-function is the same cycle for cycle. The patched bench passes on it at
-8.695 ns (``make g125-bench-115``), and at 8.0 ns in every run but
-``qm_reset``, which fails the same way on the fix's RTL without the patch
-(doc/verification.rst, "The 125 MHz speed grade"); the latency is 13 cycles
-in every run. It was taken after the first implementation attempt, whose reports
-named the path from the port select of the header context through the
-window checks into ``header_error_events`` as the one family that repair
-could not close (runs/grade-125.rst). Synthesis maps for delay with the
-flow's speed script against the 8.0 ns period.
+function is the same cycle for cycle. It was taken after the first
+implementation attempt, whose reports named the path from the port select
+of the header context through the window checks into
+``header_error_events`` as the one family that repair could not close
+(runs/grade-125.rst). The second, eco/g125_reset.patch, clears
+``qm_cong_ready`` with the synchronized qm reset as it asserts rather than
+at the next ``qm_clk`` edge. At 8.0 ns the patched bench's ``qm_reset`` run
+asserts the reset 0.63 ns after a ``qm_clk`` edge and found the flag still
+1 while the reset was low, against this plan ("Congestion reset alone":
+updates are not accepted, ``qm_cong_ready`` low); every register keeps its
+value at every edge, and only the output between an assertion and the next
+edge changes, to the 0 that the plan gives (doc/verification.rst, "The
+125 MHz speed grade"). The patched bench passes every run on the grade's
+RTL at 8.0 ns and at 8.695 ns (``make g125-bench-115``), with a latency of
+13 cycles in every run. Synthesis maps for delay with the flow's speed
+script against the 8.0 ns period.
 
 Limits and budgets
 ~~~~~~~~~~~~~~~~~~

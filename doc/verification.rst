@@ -298,30 +298,42 @@ The 125 MHz speed grade
 
 The grade runs the fix revision's patched bench, unchanged, with
 ``core_clk`` at 8.0 ns (``+period_ns=8.0``, which sign-off adds from
-eco/g125_design.json), on the grade's RTL: the fix's RTL with
-eco/g125_rtl.patch, which registers the header error events ahead of their
-count and port select. Eleven of the twelve runs pass at 8.0 ns, with
-16.0 Gb/s, two lookups a cycle and a latency of 13 cycles in every run.
+eco/g125_design.json), on the grade's RTL: the fix's RTL with two patches
+of its own. eco/g125_rtl.patch registers the header error events ahead of
+their count and port select. eco/g125_reset.patch clears ``qm_cong_ready``
+(the register ``u_cong.ready_q``) with the synchronized qm reset as soon as
+it asserts, where the fix's RTL clears it at the next ``qm_clk`` edge. All
+twelve runs pass at 8.0 ns, with 16.0 Gb/s, two lookups a cycle and a
+latency of 13 cycles in every run, and sign-off's mutants (30 of 30, 19 of
+20, survivor 91 as above) and coverage (lines 100%, branches 99.56%) run on
+the grade's RTL at 8.0 ns.
 
-The ``qm_reset`` run fails at 8.0 ns and stays in, listed in
-signoff/pending. The bench samples ``qm_cong_ready`` 1 ns after each
+Without the second patch the ``qm_reset`` run failed at 8.0 ns with
+"qm_cong_ready high in qm reset" (run release-1.5, and signoff/pending at
+commit 6169a73). The bench samples ``qm_cong_ready`` 1 ns after each
 ``qm_clk`` edge and fails when it reads 1 while ``qm_rst_n`` is low. At
 8.0 ns its traffic asserts ``qm_rst_n`` at 7,709.00 ns, 0.63 ns after the
 ``qm_clk`` edge at 7,708.37 ns (a copy of the bench with two prints, not
-kept, gave those times). ``qm_cong_ready`` is the register ``ready_q``,
-which the synchronized reset clears at the next ``qm_clk`` edge, so it
-stays 1 for up to one ``qm_clk`` cycle after an assertion. The plan says
-that it is 0 while ``qm_rst_n`` is low, so this is a fault of the RTL of
-every revision, not of the grade alone; at 8.695 ns the bench's assertions
-never fall in that window. Clearing the output with the reset is a
-function change and is left for a later revision.
+kept, gave those times). With the synchronous clear, ``ready_q`` stays 1 for
+up to one ``qm_clk`` cycle after an assertion, and at that next edge the
+traffic manager sees valid and ready both 1 and takes its update as
+accepted, while the reset side drops it. The plan says that
+``qm_cong_ready`` is 0 while ``qm_rst_n`` is low, and the requirements that
+no port accepts a transfer while the logic behind it is in reset; at
+8.695 ns the bench's assertions never fall in that window, so the 115 MHz
+revisions, whose RTL is frozen, keep the fault (README, Limitations).
 
-Because that run fails, sign-off cannot run the grade's mutants or its
-coverage (both need every run to pass) and fails the run on the grade's
-netlists; those rows are in signoff/pending too. ``make g125-bench-115``
-runs the same patched bench on the grade's RTL at 8.695 ns, where every run
-passes, with sign-off's design, bench, mutants and coverage checks: this
-judges the grade's RTL patch against the same bars, at the 115 MHz clock.
+With the reset patch, ``ready_q`` is a flop with its asynchronous clear on
+the synchronized reset, like the ``core_clk`` side's registers. Every
+register takes the same value at every ``qm_clk`` edge as before: while the
+synchronized reset is low the old synchronous clear gave 0 at each edge,
+and the release comes from the synchronizer at an edge, at which the flag
+was 0 either way. Only the output between an assertion and the next edge
+differs, and it is now 0 there, as the plan says. ``make g125-bench-115``
+runs the same patched bench on the grade's RTL at 8.695 ns as well, with
+sign-off's design, bench, mutants and coverage checks, so both benches are
+seen to pass unchanged on it. No formal sequential equivalence between the
+fix's RTL and the grade's was run.
 
 Not checked
 -----------

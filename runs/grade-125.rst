@@ -212,31 +212,78 @@ electrical among them, and open only the four rows of signoff/pending
 8.0 ns). Its figures are those below but for 726,901 um2 of standard cells
 (the one larger buffer) and a block power of 71.824 mW.
 
-Figures of the grade (run release-1.5 unless marked), against the 115 MHz
-base of the same run:
+The qm reset patch and the last release runs (release-1.5c to 1.5e)
+--------------------------------------------------------------------
 
-=========================================  ===================  ===================
-figure                                     base (115 MHz)       grade (125 MHz)
-=========================================  ===================  ===================
-``core_clk`` period                        8.695 ns             8.0 ns
-standard cells with spares (um2)           707,654              726,879
-spare cells (um2)                          8,128.5 (1.15%)      8,255.5 (1.14%)
-utilization with spares                    50.18%               50.63%
-setup WNS at slow, both modes (sign-off)   +0.122 ns            +0.173 ns
-hold WNS, slow and fast (sign-off)         +0.020 ns            +0.022 ns
-power on the workload (sign-off)           65.38 mW             71.82 mW
-clock network power (make clock-power)     14.14 mW             15.71 mW
-clock buffers (make clock-cells)           1,428                1,443
-``core_clk`` register skew, slow and fast  0.214, 0.145 ns      0.252, 0.135 ns
-mean register insertion at slow            2.070 ns             2.059 ns
-static IR drop (sign-off)                  0.044%               0.080%
-flops, scan chains                         6,534; 822 and 823   6,473; 814 and 815
-=========================================  ===================  ===================
+The grade's one remaining miss after release-1.5b was the patched bench's
+``qm_reset`` run at 8.0 ns: ``qm_cong_ready`` stayed 1 for up to one
+``qm_clk`` cycle after ``qm_rst_n`` fell, where the plan says it is 0
+(doc/verification.rst, "The 125 MHz speed grade"; doc/design_review.rst
+finding 24). eco/g125_reset.patch clears the register ``u_cong.ready_q``
+with the synchronized qm reset as it asserts; every register keeps its
+value at every ``qm_clk`` edge. On the grade's RTL the bench then passed
+all 16 items at 8.0 ns, with mutants 30 of 30 and 19 of 20 and coverage
+100% of lines and 99.56% of branches, and the same at 8.695 ns
+(``make g125-bench-115``), and signoff/pending was emptied.
+
+The changed synthesis moved the grade's layout, and two faults of the flow
+showed (runs/release-1.5.rst):
+
+* release-1.5c: the hold repair at global route stopped (RSZ-3009) on the
+  scan data net into the do-not-touch ``spare_18_flop/SCD``. The flow now
+  repeats a hold repair that stops so with the spare flops free
+  (``repair_hold_held``). From release-1.5c's tree database the stage gave
+  setup +0.141 ns and hold +0.052 ns at global route, with 26 spare flops
+  freed and held again (trial t-hold, not kept).
+* release-1.5d: sign-off passed the grade (29 checks), but ``make
+  scan-shift`` failed in every chain. The spare flops' reset was on the
+  inverted core reset, which this synthesis put nearest the synchronizer;
+  the spares script now takes the net that reaches the most flop reset
+  pins, within four gates.
+
+Release-1.5e built the grade at commit 5951f8e from its placement stage
+on. The bank reads and inputs of its final database at slow
+(``make g125-sram-lead``):
+
+=========================  ==========  =============  ===========  ==============
+SRAM port                  lead ns     after DOUT     read slack   input slack
+=========================  ==========  =============  ===========  ==============
+lane 0, banks 0 to 3, A    0.30..0.34  0.58..0.74     0.28..0.37   2.79..3.60
+lane 1, banks 0 to 3, A    0.17..0.27  0.54..0.62     0.14..0.30   2.21..3.35
+bitmaps, read port B       0.01..0.14  0.25..0.38     1.63..1.97   0.90..1.14
+=========================  ==========  =============  ===========  ==============
+
+The leads of lane 1's banks came out 0.1 ns smaller than in the third
+attempt's layout, and their reads keep 0.14 ns; the address, data and
+enable paths that pay for the lead keep at least 2.21 ns.
+
+Figures of the grade, run release-1.5 and run release-1.5e, against the
+115 MHz base (the same in release-1.5 and release-1.5d):
+
+=========================================  ===================  ===================  ===================
+figure                                     base (115 MHz)       grade, release-1.5   grade, release-1.5e
+=========================================  ===================  ===================  ===================
+``core_clk`` period                        8.695 ns             8.0 ns               8.0 ns
+standard cells with spares (um2)           707,654              726,879              723,975
+spare cells (um2)                          8,128.5 (1.15%)      8,255.5 (1.14%)      8,255.5 (1.14%)
+utilization with spares                    50.18%               50.63%               50.56%
+setup WNS at slow, both modes (sign-off)   +0.122 ns            +0.173 ns            +0.142 ns
+hold WNS, slow and fast (sign-off)         +0.020 ns            +0.022 ns            +0.015 ns
+power on the workload (sign-off)           65.38 mW             71.82 mW             71.89 mW
+clock network power (make clock-power)     14.14 mW             15.71 mW             16.04 mW
+clock buffers (make clock-cells)           1,428                1,443                1,443
+``core_clk`` register skew, slow and fast  0.214, 0.145 ns      0.252, 0.135 ns      0.198, 0.184 ns
+mean register insertion at slow            2.070 ns             2.059 ns             2.060 ns
+static IR drop (sign-off)                  0.044%               0.080%               0.052%
+flops, scan chains                         6,534; 822 and 823   6,473; 814 and 815   6,442; 810 and 811
+=========================================  ===================  ===================  ===================
 
 Against the grade's targets: standard cells under 742,686 um2, utilization
 49 to 51%, at most 1,500 clock buffers with fanout 8 at most and no delay
 cell or cell under size 4 (``make clock-cells`` passed), skew at most
 0.30 ns, insertion at most 2.5 ns, clock network at most 17.4 mW and block
-power under 75 mW: every one is met. The drop-in check passed: outline,
+power under 75 mW: every one is met in both runs. Release-1.5e's grade
+fails sign-off's clock pin slew at typical (two pins at 173.1 ps against
+150 ps) and one SRAM input's transition (README, Status). The drop-in check passed: outline,
 core, 439 pins, their order on every edge, the 12 SRAMs and the grid equal
 the base's.

@@ -101,3 +101,11 @@ release-1.5,ECO (sign-off PASS; 740 spares unchanged; 1.49% touched),0.175,0.000
 release-1.5,fix (sign-off PASS; 103 nets rerouted; no cell added removed moved or resized),0.175,0.000,0.011,0,0,
 release-1.5,final (grade at 8.0 ns; sign-off FAIL on one SRAM input at 0.642 ns; open qm_reset rows; 726879 um2 of cells; skew 0.252 ns),0.173,0.000,0.022,0,0,2157780
 release-1.5b,final (grade alone from its sizing stage at 6169a73; sign-off OPEN on the four qm_reset rows; electrical clean; 726901 um2 of cells),0.173,0.000,0.022,0,0,2157802
+release-1.5c,global route (grade with the qm reset patch; stopped by RSZ-3009 in hold repair on a spare flop's scan pin),,,,,,
+t-hold,global route from release-1.5c's tree database with the hold repair repeated with spare flops free (trial; not kept),0.141,0.000,0.052,0,,
+release-1.5d,final (base; sign-off PASS; same figures as release-1.5),0.122,0.000,0.020,0,0,2138555
+release-1.5d,ECO (sign-off PASS),0.175,0.000,0.011,0,0,
+release-1.5d,fix (sign-off PASS; 103 nets rerouted by sign-off's count),0.175,0.000,0.011,0,0,
+release-1.5d,final (grade at a05e721; sign-off PASS; scan shift FAIL with spare flops held in reset; 725188 um2 of cells),0.136,0.000,0.005,0,0,2156089
+release-1.5e,final (grade alone at 5951f8e from its placement stage; sign-off FAIL on clock pin slew and one SRAM input at typical; scan shift passed; 723975 um2 of cells; skew 0.198 ns),0.142,0.000,0.015,0,0,2154876
+t-slew,final (release-1.5e's grade from its sizing stage with the slow-load buffer at 2ebc1cf; trial; flow figures; not kept),0.142,0.000,0.015,,0,

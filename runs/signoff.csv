@@ -57,17 +57,17 @@ sorong_pcl-fix,wire_length_um,3.32954e+06
 sorong_pcl_125,bench_gbps,16
 sorong_pcl_125,bench_latency_cycles,13
 sorong_pcl_125,bench_peak_lookups,2
-sorong_pcl_125,cell_area_um2,726901
+sorong_pcl_125,cell_area_um2,723975
 sorong_pcl_125,core_area_um2,4.26193e+06
 sorong_pcl_125,die_area_um2,4.39202e+06
-sorong_pcl_125,excepted_endpoints,23
+sorong_pcl_125,excepted_endpoints,19
 sorong_pcl_125,exceptions,11
-sorong_pcl_125,hold_slack_ns,0.02188
+sorong_pcl_125,hold_slack_ns,0.014667
 sorong_pcl_125,latency_spread_cycles,0
 sorong_pcl_125,max_delays_ns,8
 sorong_pcl_125,period_ns,8
-sorong_pcl_125,power_mw,71.8241
-sorong_pcl_125,setup_slack_ns,0.173307
-sorong_pcl_125,synth_cells,23679
-sorong_pcl_125,timed_endpoints,36068
-sorong_pcl_125,wire_length_um,3.35298e+06
+sorong_pcl_125,power_mw,71.8877
+sorong_pcl_125,setup_slack_ns,0.142435
+sorong_pcl_125,synth_cells,23625
+sorong_pcl_125,timed_endpoints,35958
+sorong_pcl_125,wire_length_um,3.32984e+06

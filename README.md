@@ -13,12 +13,13 @@ the block's own timing.
 
 ![routed speed grade](runs/grade-125.png)
 
-The picture is the speed grade of run release-1.5 (`make g125-image`): the
+The picture is the speed grade of run release-1.5e (`make g125-image`): the
 table banks in two columns on the flanks with their channels, the bitmaps at
 the south of the centre, and the cell density (red is dense) under the north
 edge, which carries the word streams and descriptors. The east edge has
-`qm_clk` and the congestion bus, the south edge scan. The 115 MHz base of
-the same run is runs/routed.png (`make routed-image`).
+`qm_clk` and the congestion bus, the south edge scan. The 115 MHz base is
+runs/routed.png (`make routed-image`, run release-1.5; release-1.5d built the
+same base).
 
 ## Release 1.5
 
@@ -29,112 +30,134 @@ at the production margins, which drops into the same slot of the chip
 1.5"). The 115 MHz revisions `base`, `eco` and `fix` stay, are built by the
 same `make signoff` and keep their sign-off; the base gained setup margin.
 
-Run release-1.5 is `make signoff` in a clean clone of commit 4a75029 with
-an empty build folder, started by `scripts/release_run.sh`, whose status
-file recorded exit 2 (runs/release-1.5.rst):
+Release 1.5 is commit 5951f8e. Its runs (runs/release-1.5.rst), each with
+its status written by the command that started it:
 
-| revision | what it is | release-1.5 verdict |
+| run | what ran | result |
 |---|---|---|
-| base | the first stepping, with its spare cells, at 115 MHz | SIGNOFF PASS, 29 checks passed |
-| eco | the production stepping, delivered, function frozen | SIGNOFF PASS, 30 checks passed |
-| fix | the production stepping's metal-only successor | SIGNOFF PASS, 30 checks passed |
-| sorong_pcl_125 | the 125 MHz speed grade | SIGNOFF FAIL: electrical (one SRAM input at 0.642 ns against 0.595 ns); open: bench, coverage, mutants, gatesim (signoff/pending); 24 passed |
+| release-1.5e | the grade alone at 5951f8e, from its placement stage on, in a clean clone given release-1.5d's grade stages 1 to 4 and base database; `make signoff-g125`, then `make dropin dropin-fault` | `make signoff-g125` exit 2: SIGNOFF FAIL, 27 checks passed, failed clocks (two clock pins at 173.1 ps against 150 ps at typical) and electrical (one SRAM input at typical and fast); its own checks and `make g125-bench-115` passed; `make dropin dropin-fault` exit 0 |
+| release-1.5d | `make signoff` of a05e721 from a clean clone and an empty build folder | exit 2: SIGNOFF PASS for base (29 checks), eco (30), fix (30) and sorong_pcl_125 (29), signoff/pending empty, drop-in passed; the grade's own scan shift failed in all 8 chains (spare flops held in reset), fixed in 5951f8e |
+| release-1.5c | `make signoff` of 9454055 | stopped: the grade's hold repair at global route hit RSZ-3009 on a spare flop's scan pin, fixed in a05e721 |
+| release-1.5, 1.5b | `make signoff` of 4a75029; the grade from its sizing stage at 6169a73 | exit 2 (one SRAM input's transition); the grade OPEN on its `qm_reset` bench miss |
 
-The grade's one failure was fixed in commit 6169a73 (the post-route sizing
-round now also sizes up the driver of a pin over its transition limit), and
-run release-1.5b rebuilt the grade alone from that stage onward, from a copy
-of release-1.5's grade build, with its own checks and whole sign-off:
-SIGNOFF OPEN, 25 checks passed, electrical among them, open only the four
-rows of signoff/pending; `make signoff-g125` and `make dropin dropin-fault`
-both exited 0 (runs/release-1.5.rst, "Release 1.5b").
-
-The grade is not signed off: its bench's `qm_reset` run fails at 8.0 ns
-on a fault of the RTL of every revision (`qm_cong_ready` clears one
-`qm_clk` edge after the qm reset asserts, where the plan says it is 0 while
-the reset is low), and with it sign-off cannot run the grade's mutants and
-coverage; those rows stand in signoff/pending. The grade's RTL meets the
-mutant and coverage bars under the same bench at 8.695 ns
-(`make g125-bench-115`).
+No single `make signoff` of 5951f8e has run: the release's figures come
+from release-1.5d for base, eco and fix, which 5951f8e builds as before
+(its one change chooses the spare flops' reset net, and takes the base's
+same net; runs/release-1.5.rst, "Release 1.5d"), and from release-1.5e for
+the grade. The grade's `qm_reset` bench miss of release-1.5 is closed by a
+second grade RTL patch, eco/g125_reset.patch, which clears `qm_cong_ready`
+as the qm reset asserts, as the plan says (doc/design_review.rst finding
+24); every register keeps its value at every clock edge.
 
 Release 1.4 is commit 5addb63 and rebuilds with `make signoff` from a clean
 checkout of it (runs/release-1.4.rst). Release 1.3 is commit 8b0d221,
 release 1.2 commit 665e820 and release 1.1 commit dd8c86c; each rebuilds
 the same way (runs/release-1.3.rst, runs/release-1.2.rst,
 runs/release-1.1.rst). Release 1.0 is described in runs/release-1.0.rst.
-The commits after 6169a73 change only README.md, runs/ and doc/.
+Commit 2ebc1cf, after 5951f8e, adds to the post-route sizing round a buffer
+beside a pin that stays over its transition limit (Status); no whole run of
+it exists. The commits after 2ebc1cf change only README.md, runs/ and doc/.
 
 ## Targets and results
 
 The RTL of base and eco is that of commit 190373f (RTL freeze). The fix's is
 that RTL with eco/fix_rtl.patch, and the grade's that with eco/g125_rtl.patch
-as well, applied by make to copies. The figures come from run release-1.5
-(runs/release-1.5.rst, runs/grade-125.rst) unless marked, and
+and eco/g125_reset.patch as well, applied by make to copies. The figures of
+base, eco and fix come from run release-1.5d, those of the grade from run
+release-1.5e (runs/release-1.5.rst, runs/grade-125.rst), and
 runs/signoff.csv holds the recorded sign-off figures.
 
 | target | specification | base | eco | fix | sorong_pcl_125 |
 |---|---|---|---|---|---|
 | clock | 115 MHz; grade 125 MHz | 8.695 ns | 8.695 ns | 8.695 ns | 8.0 ns |
 | throughput, lookups, latency | 14.7 Gb/s (grade 15.97), 2 per cycle, 13 cycles fixed | 14.721 Gb/s, 2, 13 in every run | same RTL | patched bench, the same | 16.0 Gb/s, 2, 13 in every run |
-| bench | every run passes | 12 of 12 | same RTL | 12 of 12 (patched bench) | 11 of 12: `qm_reset` fails at 8.0 ns (pending) |
-| mutants, coverage | 26 of 30 and 14 of 20, 90% | passed | same RTL | passed | cannot run at 8.0 ns (pending); at 8.695 ns 30 of 30, 19 of 20, lines 100%, branches 99.55% |
-| setup, slow, both modes | 0 ns WNS | +0.122 ns | +0.175 ns | +0.175 ns | +0.173 ns |
-| hold, slow and fast, both modes | 0 ns WNS (base 40 ps, others 60 ps uncertainty) | +0.020 ns | +0.011 ns | +0.011 ns | +0.022 ns |
-| transition, capacitance, fanout, port buffers | 1.5 ns (others 1.0), SRAM inputs 0.595 ns; Liberty, 8; every switching port | 0 over | 0 over | 0 over | 1 SRAM input at 0.642 ns in release-1.5; 0 over in release-1.5b |
+| bench | every run passes | 12 of 12 | same RTL | 12 of 12 (patched bench) | 12 of 12 at 8.0 ns (patched bench), and at 8.695 ns |
+| mutants, coverage | 26 of 30 and 14 of 20, 90% | passed | same RTL | passed | 30 of 30, 19 of 20, lines 100%, branches 99.56% |
+| setup, slow, both modes | 0 ns WNS | +0.122 ns | +0.175 ns | +0.175 ns | +0.142 ns |
+| hold, slow and fast, both modes | 0 ns WNS (base 40 ps, others 60 ps uncertainty) | +0.020 ns | +0.011 ns | +0.011 ns | +0.015 ns |
+| transition, capacitance, fanout, port buffers | 1.5 ns (others 1.0), SRAM inputs 0.595 ns at slow, 0.476 typical, 0.38 fast; Liberty, 8; every switching port | 0 over | 0 over | 0 over | FAIL: 1 SRAM input, 0.485 ns at typical, 0.405 ns at fast (fixed in 2ebc1cf, not signed off) |
 | spare cells | 1 to 2% of the standard-cell area | 740 cells, 51 clusters, 8,128.5 um2, 1.15% | unchanged (`make spares-frozen`) | 44 used | 754 cells, 52 clusters, 8,255.5 um2, 1.14% |
-| standard cells | base: others at most 708,000 um2; grade: at most 742,686 um2 with spares | 699,526 um2 without spares | | | 726,879 um2 with spares |
-| utilization with spares | 49 to 51% (make utilization) | 50.18% | frozen outline | frozen outline | 50.63% |
+| standard cells | base: others at most 708,000 um2; grade: at most 742,686 um2 with spares | 699,526 um2 without spares | | | 723,975 um2 with spares |
+| utilization with spares | 49 to 51% (make utilization) | 50.18% | frozen outline | frozen outline | 50.56% |
 | outline, pins, SRAMs, grid | release 1.4's | 2,646.72 x 1,659.42 um; unchanged | frozen | frozen | the same (`make dropin`) |
 | clock cells | at most 1,500 buffers, no delay cell, none under size 4, fanout 8 | 1,428 | same tree | same tree | 1,443 |
-| core_clk register skew | 0.30 ns at slow and at fast | 0.214, 0.145 ns | 0.218, 0.148 ns | same tree | 0.252, 0.135 ns |
-| mean register insertion delay | 2.5 ns at slow | 2.070 ns | 2.071 ns | same tree | 2.059 ns |
-| clock network power | base 16 mW, grade 17.4 mW | 14.14 mW | 14.16 mW | | 15.71 mW |
-| power | base under 69 mW, grade under 75 mW | 65.38 mW | 65.47 mW | 65.50 mW | 71.82 mW |
-| scan | 8 balanced chains, spare flops in them | 822 or 823 flops, shift simulated | shift simulated | shift simulated | 814 or 815 flops, shift simulated |
+| clock pin slew | 150 ps at typical (sign-off) | met | met | met | FAIL: 2 pins at 173.1 ps |
+| core_clk register skew | 0.30 ns at slow and at fast | 0.214, 0.145 ns | 0.218, 0.148 ns | same tree | 0.198, 0.184 ns |
+| mean register insertion delay | 2.5 ns at slow | 2.070 ns | 2.071 ns | same tree | 2.060 ns |
+| clock network power | base 16 mW, grade 17.4 mW | 14.14 mW | 14.16 mW | | 16.04 mW |
+| power | base under 69 mW, grade under 75 mW | 65.38 mW | 65.47 mW | 65.50 mW | 71.89 mW |
+| scan | 8 balanced chains, spare flops in them | 822 or 823 flops, shift simulated | shift simulated | shift simulated | 810 or 811 flops, shift simulated |
 | ECO size | 4% of cells, hold buffers under 10% | | 1.49% touched, 5 hold buffers | | |
 | fix | no cell added, removed, moved or resized | | | 0 of each; 103 nets rerouted | |
-| static IR drop | 3% per rail | 0.044% | 0.046% | 0.046% | 0.080% |
+| static IR drop | 3% per rail | 0.044% | 0.046% | 0.046% | 0.052% |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean | clean |
 
 ## Status
 
+The speed grade is not signed off at the release commit. Release-1.5d
+signed off a grade layout of a05e721 (SIGNOFF PASS, 29 checks: setup
++0.136 ns, hold +0.005 ns), but that layout's spare flops were held in
+reset and its scan shift failed; release-1.5e's layout of 5951f8e shifts
+through all eight chains and fails two sign-off checks (Open and weak
+points, below). The 115 MHz revisions `base`, `eco` and `fix` are signed off
+(release-1.5d) and signoff/pending is empty.
+
 Closed in release 1.5:
 
-- The speed grade meets timing at 8.0 ns at the production margins (setup
-  +0.173 ns at slow, hold +0.022 ns), and every target of its clock tree,
-  area, power, scan, IR drop and drop-in place (table above). It took three
+- The grade's function at 8.0 ns: every run of the patched bench passes on
+  its RTL, with mutants 30 of 30 and 19 of 20 and coverage 100% of lines
+  and 99.56% of branches, after eco/g125_reset.patch made `qm_cong_ready`
+  fall as the qm reset asserts (doc/design_review.rst finding 24). Its
+  gate-level runs passed in release-1.5d and release-1.5e.
+- Timing at 8.0 ns at the production margins, in four layouts: setup
+  +0.173 ns (release-1.5), +0.136 ns (release-1.5d), +0.142 ns
+  (release-1.5e) at slow; hold +0.015 ns in release-1.5e. It took three
   attempts, each recorded with its cause, fix and figures in
   runs/grade-125.rst: the base flow at 8.0 ns left the header error events
   at -0.41 ns; registering them ahead of their count (eco/g125_rtl.patch,
   the same function cycle for cycle) brought that family to +0.013 ns at
   global route; repair margins of 0.4 and 0.25 ns before routing and the
   banks' clock one buffer earlier gave +0.173 ns routed.
+- The grade's area, spares, utilization, clock buffers, skew, insertion,
+  clock and block power, scan, IR drop and drop-in place meet their targets
+  in release-1.5e (table above).
 - The SRAM clock lead is set from Liberty's access time at the bank pins'
-  edge and load (doc/plan.rst): with one buffer ahead of each bank clock
-  pin the banks lead their read registers by 0.26 to 0.41 ns, the reads
-  have 0.24 to 0.45 ns of slack and the address and enable paths that pay
-  for it at least 1.28 ns (runs/grade-125.rst, "SRAM clock lead").
+  edge and load (doc/plan.rst); in release-1.5e the banks lead their read
+  registers by 0.17 to 0.34 ns, the reads have 0.14 to 0.37 ns of slack and
+  the address, data and enable paths that pay for it at least 2.21 ns
+  (runs/grade-125.rst).
 - The base's setup margin went from +0.008 to +0.122 ns (Review of release
   1.4, a), and `base`, `eco` and `fix` pass.
 
 Open and weak points:
 
-- The grade is not signed off. Its bench's `qm_reset` run fails at 8.0 ns;
-  the cause is the RTL of every revision (Release 1.5 above,
-  doc/verification.rst), and with it sign-off cannot run the grade's
-  mutants and coverage, and fails the `qm_reset` run on its netlists. These
-  four rows stand in signoff/pending. Clearing `qm_cong_ready` with the
-  reset itself is a function change, left for a later revision.
-- Release-1.5 exited 2 on the grade's slow SRAM input. The fix is in
-  commit 6169a73, and release-1.5b checked it on the grade alone, rebuilt
-  from its sizing stage on a copy of release-1.5's grade build; no single
-  clean `make signoff` of 6169a73 has run.
-- The grade's RTL differs from the fix's by eco/g125_rtl.patch. Its
-  equivalence cycle for cycle rests on the patched bench, which passes on
-  it at 8.695 ns, and on the design of the patch; no sequential equivalence
-  proof between the two RTLs was run.
-- The wording of the bench row in signoff/pending, "the RTL of every
-  revision behaves so", means that every revision's RTL has the one-cycle
-  clear described before it, not that the RTL meets the plan.
+- Release-1.5e's grade fails two checks of sign-off, both at the typical
+  corner, which the flow does not load:
+  - electrical: `u_lane1.u_bank2.u_sram/A_DIN[27]` at 0.485 ns against
+    0.476 ns at typical (0.405 against 0.38 at fast), driven over 0.2 mm by
+    a size-16 buffer beside its driver. Commit 2ebc1cf adds a buffer beside
+    such a pin in the post-route sizing round; on a copy of release-1.5e's
+    grade rebuilt from that round the pin read 0.031 ns at typical, with
+    timing unchanged. No sign-off of that layout has run.
+  - clocks: two register clock pins at 173.1 ps against the 150 ps limit
+    at typical (`u_lane0.entry0_q[5]` and one more, on leaf
+    `clkleaf_core_clk_170_0`, a size-16 buffer whose net reaches them
+    through 0.09 ns of wire; 0.222 ns at slow, where the flow's clock-edge
+    repair works to 0.2 ns and cannot size the buffer further). Not fixed:
+    the leaf needs splitting or its registers moving nearer.
+- No single clean `make signoff` of the release commit exits 0: release-1.5d
+  (of a05e721) exited 2 on the grade's scan shift, and release-1.5e built
+  the grade alone from its placement stage. The base, the ECO and the fix of
+  release-1.5d stand for 5951f8e and 2ebc1cf by argument: the spares rule
+  takes the base's same reset net (checked on release-1.5d's database), and
+  the added buffering acts only on a pin still over its limit, which the
+  base does not have.
+- The grade's hold margin is thin: +0.005 ns at fast in release-1.5d, and
+  the flow's final report read +0.015 ns in release-1.5e.
+- The grade's RTL differs from the fix's by two patches. Every register
+  takes the same value at every clock edge, which the patched bench shows
+  at 8.695 ns and at 8.0 ns; no sequential equivalence proof between the
+  two RTLs was run.
 - The fix stage closes antennas by routing alone; its path for a violation
   is not exercised by any run. 46 of the ECO's first-round slow-edge nets
   still trace to the tree stage's area recovery (runs/eco.rst).
@@ -157,7 +180,7 @@ the chip.
 
 RTL freeze is declared at commit 190373f (doc/plan.rst, RTL freeze). After
 freeze an RTL change needs a reason from a report, a review or a failing test,
-written in its commit; the fix's change and the grade's timing change stand
+written in its commit; the fix's change and the grade's two changes stand
 as patches in eco/ and leave rtl/ as it is.
 
 ## Review of release 1.4
@@ -208,11 +231,12 @@ the frozen RTL (`make fix-bench-fault`), and for the speed grade its lock,
 design and bench checks with every bench run at 8.0 ns (`make ci-g125`) and
 `signoff run --early` on its synthesized netlist (`make g125-early`). For
 the grade, CI leaves out its flow after synthesis, its own checks, the
-drop-in check, `make g125-bench-115` (its RTL's mutants and coverage under
-the bench at 8.695 ns) and every check of its whole sign-off but lock,
-design, bench and the early constraint checks; `make signoff` runs them.
-It took 17 minutes on a clean clone of commit 6169a73, beside the
-release-1.5b run.
+drop-in check, `make g125-bench-115` (its RTL under the bench at 8.695 ns)
+and every check of its whole sign-off but lock, design, bench and the early
+constraint checks, its mutants and coverage among them; `make signoff` runs
+them.
+It took 19 minutes (1,124 s) on a clean clone of commit 5951f8e, with
+an empty HOME, beside the release-1.5e run.
 
 | target | what it makes |
 |---|---|
@@ -230,9 +254,9 @@ release-1.5b run.
 | `make fix-report`, `make fix-image` | the fix's record (build/fix/reports/fix_record.txt) and runs/fix.png |
 | `make size` | the base's second post-route repair, by sizing on re-extracted parasitics (build/flow/9_size.odb) |
 | `make sram-lead` | a report: each SRAM port's clock lead, its worst read path and the worst path into its inputs at slow, on the final parasitics (build/flow/reports/sram_lead.tsv) |
-| `make g125-sources` | the speed grade's sources in build/g125/src: the fix's patched copies with eco/g125_rtl.patch |
+| `make g125-sources` | the speed grade's sources in build/g125/src: the fix's patched copies with eco/g125_rtl.patch and eco/g125_reset.patch |
 | `make g125-STAGE` | any stage, view or check of the base flow for the speed grade, in build/g125 with its period, constraints and settings: `g125-place`, `g125-final`, `g125-gds`, `g125-views`, `g125-utilization`, `g125-clock-report` (with `CLOCK_SDC_PREFIX=g125_`), `g125-sram-lead` |
-| `make g125-own-checks`, `make g125-bench-115` | the grade's own checks with their fault runs and its area breakdown; its RTL under the patched bench at 8.695 ns with sign-off's mutants and coverage |
+| `make g125-own-checks`, `make g125-bench-115` | the grade's own checks with their fault runs and its area breakdown; its RTL under the patched bench at 8.695 ns (the fix's clock) with sign-off's mutants and coverage |
 | `make dropin`, `make dropin-fault` | the grade's final database against the base's: outline, core, pins, pin order, SRAM places and grid; the fault run moves a pin and an SRAM |
 | `make g125-image` | runs/grade-125.png |
 | `make signoff` | the three revisions and the speed grade from a clean checkout to GDS and views, their own checks, and the whole `signoff run` of each (`--record`), side by side, then the drop-in check |
@@ -247,7 +271,7 @@ release-1.5b run.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | testbench and reference model |
 | constraints/ | SDC for `func` and `shift`, the ECO's and the speed grade's |
-| eco/ | the fix revision's patches of the RTL and bench, the speed grade's RTL patch, and their design files |
+| eco/ | the fix revision's patches of the RTL and bench, the speed grade's two RTL patches, and their design files |
 | flow/ | one script per stage, the spares, the ECO, the fix, CI checks |
 | scripts/ | floorplan check, the project's own sign-off scripts, the integration tables and the IR feed points |
 | signoff/ | sign-off configurations (sorong_pcl with variants base, eco and fix; sorong_pcl_125), what they share (block.toml), locked limits, pending list |
@@ -267,20 +291,27 @@ release-1.5b run.
 - The clock tree copies clock gates into local parts, so 92 gates of the RTL
   become 224 cells in the layout; the copies share their gate's enable and
   test enable, and sign-off's equivalence check proves the result.
-- `qm_cong_ready` is a register that the synchronized qm reset clears at
-  the next `qm_clk` edge, so it stays 1 for up to one `qm_clk` cycle after
-  `qm_rst_n` falls, where the plan says it is 0 while the reset is low. This
-  holds for every revision; the patched bench's `qm_reset` run shows it at
-  8.0 ns only (doc/verification.rst, "The 125 MHz speed grade").
-- The speed grade's RTL carries one patch for timing that the 115 MHz
-  revisions do not (eco/g125_rtl.patch): the header error events are
-  registered ahead of their count and port select. The function is the same
-  cycle for cycle, which the patched bench shows at 8.695 ns; no formal
-  sequential equivalence between the two RTLs was run.
-- repair_design stops (RSZ-3006) when it would buffer a group of loads that
-  holds a do-not-touch spare flop's pin; the flow then repairs again with the
-  spare flops free and holds them again. The grade's trials hit it on the
-  scan enable net; the base's runs never did.
+- In the 115 MHz revisions `qm_cong_ready` is a register that the
+  synchronized qm reset clears at the next `qm_clk` edge, so it stays 1 for
+  up to one `qm_clk` cycle after `qm_rst_n` falls, where the plan says it is
+  0 while the reset is low, and an update offered at that edge is taken by
+  the handshake and lost; the resend after the reset restores it. Their RTL
+  is frozen, so they keep it. The patched bench's `qm_reset` run shows it
+  at 8.0 ns only; the speed grade clears the flag as the reset asserts
+  (eco/g125_reset.patch, doc/design_review.rst finding 24).
+- The speed grade's RTL carries two patches that the 115 MHz revisions do
+  not: eco/g125_rtl.patch registers the header error events ahead of their
+  count and port select, and eco/g125_reset.patch clears `qm_cong_ready`
+  with the reset. Every register takes the same value at every clock edge
+  as in the fix's RTL, which the patched bench shows at 8.695 ns and at
+  8.0 ns; no formal sequential equivalence between the two RTLs was run.
+- repair_design stops (RSZ-3006), and repair_timing -hold stops (RSZ-3009
+  after RSZ-3015), when it would buffer a group of loads that holds a
+  do-not-touch spare flop's pin; the flow then repairs again with the spare
+  flops free and holds them again, and stops if a freed spare flop was
+  resized or moved. The grade's trials hit the first on the scan enable
+  net, and run release-1.5c's grade the second at global route on the scan
+  data net into `spare_18_flop/SCD`; the base's runs hit neither.
 - The area recovery after the tree (`repair_timing -recover_power`) takes no
   setup margin of its own; the setup repair after it restores the stage's
   0.1 ns margin. It now keeps edges under 1.0 ns on placed parasitics only,
