@@ -15,7 +15,6 @@ file copy -force $build/9_final_$corner.spef $views/sorong_pcl_$corner.spef
 # Corner-free views from the slow session
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/sorong_pcl.lef
-    write_sdc -no_timestamp $views/sorong_pcl_func.sdc
     file copy -force $build/9_final.v $views/sorong_pcl.v
     file copy -force $build/9_final.gds $views/sorong_pcl.gds
 }

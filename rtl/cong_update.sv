@@ -24,9 +24,15 @@ module cong_update (
   assign sweep_last = ~ready_q & bitmap_write & (&bitmap_row);
   assign queue_bit = 16'd1 << qm_cong_queue[3:0];
 
-  // ready after the sweep
-  always_ff @(posedge qm_clk) begin
-    ready_q <= rst_n & (ready_q | sweep_last);
+  // Ready after the sweep. The flag is cleared as the synchronized reset
+  // asserts, so that qm_cong_ready is low while qm_rst_n is low, also with
+  // qm_clk stopped.
+  always_ff @(posedge qm_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_q | sweep_last;
+    end
   end
 
   assign qm_cong_ready = ready_q;

@@ -233,9 +233,9 @@ module header_context
   assign c_here = line && second_valid;
 
   // address completion
-  assign a_address_end = address_end(a_view[0], a_view[1], a_view[2], cisco);
-  assign b_address_end = address_end(b_view[0], b_view[1], b_view[2], new_cisco);
-  assign c_address_end = address_end(c_view[0], c_view[1], c_view[2], new_cisco);
+  assign a_address_end = lookup_end(a_view[0], a_view[1], a_view[2], cisco);
+  assign b_address_end = lookup_end(b_view[0], b_view[1], b_view[2], new_cisco);
+  assign c_address_end = lookup_end(c_view[0], c_view[1], c_view[2], new_cisco);
 
   assign a_address_done = 5'(a_address_end) <= a_total;
   assign b_address_done = 5'(b_address_end) <= b_bytes;

@@ -113,4 +113,17 @@ package pcl_pkg;
     return position;
   endfunction
 
+  // Octet (2 to 4) whose byte slot takes the lookup. An illegal address, with
+  // EA set in octet 1, looks up in octet 4's slot and not at octet 1, so that
+  // no word completes more than two lookups.
+  function automatic logic [2:0] lookup_end(input logic [7:0] octet1, input logic [7:0] octet2,
+                                           input logic [7:0] octet3, input logic cisco);
+    logic [2:0] position;
+    position = address_end(octet1, octet2, octet3, cisco);
+    if (position == 3'd1) begin
+      position = 3'd4;
+    end
+    return position;
+  endfunction
+
 endpackage

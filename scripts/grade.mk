@@ -7,12 +7,10 @@ G125_DESIGN := eco/g125_design.json
 # The grade's sources: the fix revision's patched copies, with the grade's own
 # RTL patches, in the folder that eco/g125_design.json names. g125_rtl.patch,
 # for timing: the header error events registered ahead of their count and port
-# select, the same function cycle for cycle. g125_reset.patch: qm_cong_ready
-# cleared by the synchronized qm reset as it asserts rather than at the next
-# qm_clk edge, the same state at every edge
+# select, the same function cycle for cycle
 G125_SOURCES := build/g125/src
 G125_STAMP := $(G125_SOURCES)/patched
-G125_PATCHES := eco/g125_rtl.patch eco/g125_reset.patch
+G125_PATCHES := eco/g125_rtl.patch
 # The fix's build folder, as scripts/fix_function.mk also defines it
 FIX_BUILD ?= build/fix
 G125_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G125_DESIGN)"))["files"]))')
