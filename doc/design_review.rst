@@ -97,9 +97,9 @@ A second reading of the plan against the requirements found four more cases.
                and disturb stored bits that
                are never restored.
 16   medium    A Q.922 address with EA = 0 in  The address ends at octet 2 to 4.   ``test=formats``: EA = 1
-               all four octets starts no       An illegal address is a miss in     in octet 1, EA = 0 in all
-               lookup, so the descriptor has   the normal slot, unmarked and       four octets
-               no defined result.              counted.
+               all four octets starts no       An illegal address is a miss,       in octet 1, EA = 0 in all
+               lookup, so the descriptor has   unmarked and counted. Its lookup    four octets
+               no defined result.              slot is set by finding 25.
 ===  ========  ==============================  ==================================  ==========================
 
 Release 1.4 review
@@ -174,21 +174,31 @@ The plan and the limits were changed for each.
                761,000 um2 at 51%).            um2.
 ===  ========  ==============================  ==================================  ============================
 
-The grade's bench at 8.0 ns found one more fault, in the RTL of every
-revision, while the grade was built.
+Two faults in the RTL of every revision were found after the reviews, the
+first by the grade's bench at 8.0 ns. Both are mended in the RTL that every
+revision is built from.
 
 ===  ========  ==============================  ==================================  ============================
 #    severity  failing case                    fix                                 covered by
 ===  ========  ==============================  ==================================  ============================
-24   medium    ``qm_cong_ready`` is a          The grade's copy clears the flag    the patched bench's
-               register that the synchronized  with the synchronized reset as it   ``qm_reset`` run at 8.0 ns
-               qm reset clears at the next     asserts (eco/g125_reset.patch);     on the grade's RTL and
-               ``qm_clk`` edge, so it reads 1  every register keeps its value at   netlists, which failed
-               for up to one cycle with        every edge. The 115 MHz revisions'  without the patch; the 115
-               ``qm_rst_n`` low, and an        RTL is frozen and keeps the fault   MHz revisions' fault stands
-               update offered at that edge is  (README, Limitations); the resend   as a limitation
-               lost. At 8.0 ns the             that the interface asks for after
-               ``qm_reset`` run asserts the    a reset restores a lost update.
-               reset 0.63 ns after an edge
-               and fails.
+24   medium    ``qm_cong_ready`` was a         ``cong_update`` clears the flag as  ``test=qm_reset``: a reset
+               register that the synchronized  the synchronized reset asserts, in  asserted just after a
+               qm reset cleared only at the    every revision. Every register      ``qm_clk`` edge with an
+               next ``qm_clk`` edge, so it     keeps its value at every            update offered, and
+               read 1 for up to one cycle      ``qm_clk`` edge.                    ``qm_clk`` stopped with the
+               with ``qm_rst_n`` low, and an                                       reset low
+               update offered at that edge
+               was lost. With ``qm_clk``
+               stopped it kept its value. At
+               8.0 ns the ``qm_reset`` run,
+               which asserts the reset 0.63
+               ns after an edge, failed.
+25   medium    An illegal address (EA = 1 in   An illegal address takes its        ``test=formats``: an illegal
+               octet 1) that starts in byte    lookup in octet 4's slot, so no     address from byte lane 15
+               lane 15 behind two other        word starts more than two lookups.  behind two addresses
+               addresses completed a third     It stays a miss with the port's
+               address in one word. Its        defaults, unmarked and counted.
+               lookup was lost, and its
+               descriptor took another
+               frame's result.
 ===  ========  ==============================  ==================================  ============================

@@ -50,10 +50,9 @@ base, which ``make dropin`` checks on its final database (and
 ``make dropin-fault`` shows failing on a moved pin and on a moved SRAM).
 Its cells, clock tree and routing are its own, and so are its views: a
 block built for one grade does not stand in for the other. Its ports,
-budgets in nanoseconds and function are the fix revision's, but for
-``qm_cong_ready``, which falls as ``qm_rst_n`` asserts rather than at the
-next ``qm_clk`` edge ("Clocks and resets", below). Only ``core_clk`` is
-faster; ``qm_clk`` stays at 100 MHz and scan shift at 25 MHz.
+budgets in nanoseconds and function are the fix revision's. Only
+``core_clk`` is faster, and ``qm_clk`` stays at 100 MHz and scan shift at
+25 MHz.
 
 The pins, the outline and the SRAM placement did not move in release 1.4,
 and they are the same in all three revisions and the speed grade, so the
@@ -87,7 +86,8 @@ file                        contents
 ``sorong_pcl_typ.spef``     parasitics at nominal RC
 ``sorong_pcl_fast.spef``    parasitics with the fast corner's RC (capacitance
                             0.88 times nominal)
-``sorong_pcl_func.sdc``     functional constraints, written out with their
+``sorong_pcl_func.sdc``     functional constraints, written out after the
+                            final slow parasitics are read, with their
                             reference pins resolved
 ``sorong_pcl_shift.sdc``    scan shift constraints, written out the same way
 ==========================  ===================================================
@@ -233,22 +233,21 @@ transfer while the logic behind it is in reset.
   nothing leaves (``out_valid`` and both ``descN_valid`` are 0). The word
   presented two cycles after the rising edge is the first one taken. Each line
   port's words are then dropped until that port's next start mark, while host
-  words are taken at once. The core side clears both table copies, which ends
-  within 520 cycles, and meanwhile every lookup misses, no frame is marked and
-  host table commands answer ``BUSY``. Counters and port registers return to
-  0. The ``qm_clk`` side runs on and the bitmaps keep their contents.
+  words are taken at once, with no host frame open. The core side clears both
+  table copies, which ends within 520 cycles, and meanwhile every lookup
+  misses, no frame is marked and host table commands answer ``BUSY``.
+  Counters and port registers return to 0. The ``qm_clk`` side runs on and
+  the bitmaps keep their contents.
 
 ``qm_rst_n`` alone
-  While it is low, ``qm_cong_ready`` is 0 and no update is taken. In the
-  speed grade the flag falls as the reset asserts. In the 115 MHz revisions
-  it falls at the first ``qm_clk`` edge after the assertion, so it can read
-  1 for up to one ``qm_clk`` cycle with the reset low, and an update offered
-  at that edge is lost (README, Limitations); the resend after the reset
-  restores it. After the
-  release the ``qm_clk`` side clears all four bitmaps (256 cycles) and then
-  raises ``qm_cong_ready``. The core side stops marking within three
-  ``core_clk`` cycles of the reset and starts again once the cleared bitmaps
-  are ready. Words, lookups and descriptors go on as usual.
+  While it is low, ``qm_cong_ready`` is 0 and no update is taken. The flag
+  falls as the reset asserts, without waiting for a ``qm_clk`` edge, so
+  ``qm_clk`` may be stopped while the reset is low. After the release the
+  ``qm_clk`` side clears all four bitmaps (256 cycles) and then raises
+  ``qm_cong_ready``, at most 260 ``qm_clk`` cycles after the release. The
+  core side stops marking within three ``core_clk`` cycles of the reset and
+  starts again once the cleared bitmaps are ready. Words, lookups and
+  descriptors go on as usual.
 
 Scan and test
 ~~~~~~~~~~~~~
@@ -303,9 +302,10 @@ Deframers
   port's next word holds for that frame. The block then corrects the first FCS
   bytes in this word and the rest in the port's next word however late it
   comes, so a straddling FCS has no time window and overhead gaps need not be
-  smoothed. When that word's end mark is not in lane ``in_fcs_next - 1``,
-  ``FCS_NEXT_ERRORS`` counts it and the FCS bytes are corrected where the end
-  mark places them.
+  smoothed. When ``in_fcs_next`` is 1 to 3 and the end mark of the port's
+  next word is not in lane ``in_fcs_next - 1``, ``FCS_NEXT_ERRORS`` counts
+  it. A value of 0 is not checked. A marked frame whose FCS does not fall
+  where ``in_fcs_next`` said leaves with a bad FCS.
 
   A split address has a window. A 4-octet Q.922 address that starts in byte
   lane 13, or a 3- or 4-octet address that starts in lane 14, ends in the

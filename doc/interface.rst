@@ -40,8 +40,10 @@ port                   width  meaning
                               rewritten
 ``out_lane_valid``     16     as presented, less lanes emptied after a core
                               reset
-``out_sof``            16     as presented, likewise
-``out_eof``            16     as presented, likewise
+``out_sof``            16     as presented in valid lanes, 0 in the others,
+                              less lanes emptied after a core reset
+``out_eof``            16     as presented in valid lanes, 0 in the others,
+                              less lanes emptied after a core reset
 =====================  =====  ==============================================
 
 When ``out_valid`` is 0, every other ``out_`` port is 0. A word with tag 5 to 7,
@@ -145,16 +147,19 @@ Host commands
 
 Each host word holds one command. Byte b is lane b.
 
-=======  ==================================================================
-bytes    field
-=======  ==================================================================
-0        opcode
-1        status, sent as 0 and written by the block
-2, 3     address, low byte first
-4 to 11  data, low byte first (64 bits for the table, 32 in bytes 4 to 7
-         for registers, with bytes 8 to 11 returned as 0 on a register read)
-12 to 15 sent as 0, returned unchanged
-=======  ==================================================================
+========  =================================================================
+bytes     field
+========  =================================================================
+0         opcode
+1         status, sent as 0 and written by the block
+2, 3      address, low byte first
+4 to 11   data, low byte first (64 bits for the table, 32 in bytes 4 to 7
+          for registers, with bytes 8 to 11 returned as 0 on a register
+          read)
+12 to 15  sent as 0, returned unchanged
+========  =================================================================
+
+Bytes sent as 0 are not checked.
 
 ======  ===============  =================================================
 opcode  command          address
@@ -173,7 +178,8 @@ status  name      meaning
 ======  ========  ==========================================================
 0x80    OK        done; a read returns its data in bytes 4 to 11
 0x81    ERROR     bad word format, unknown opcode or address; nothing done
-0x82    BUSY      table command during the table clear; nothing done
+0x82    BUSY      table command with a good address during the table
+                  clear; nothing done
 ======  ========  ==========================================================
 
 A read returns lookup lane 0's copy. Only the status and, for reads, the data
@@ -183,29 +189,32 @@ Registers
 ---------
 
 Registers are 32 bits. Counters are 16 bits in bits 15:0, wrap at 0xFFFF,
-and take the value written. p is the port, 0 to 3.
+and take the value written. Register bits outside the listed fields read as 0
+and are ignored when written. p is the port, 0 to 3.
 
-==========  ==================  ======  ===================================
-address     name                access  contents
-==========  ==================  ======  ===================================
-0x10p + 0   ``PORT_CFG``        RW      bit 0 mode (0 Q.922, 1 Cisco-HDLC),
-                                        bits 6:4 default class, bits 27:16
-                                        default queue
-0x10p + 1   ``FRAMES``          RW      descriptors sent
-0x10p + 2   ``MISSES``          RW      descriptors with miss set
-0x10p + 3   ``MARKED_FRAMES``   RW      frames marked with FECN or BECN
-0x10p + 4   ``LATE_MARKS``      RW      marks lost to the split-address
-                                        window
-0x10p + 5   ``HEADER_ERRORS``   RW      illegal address or header not
-                                        recognized
-0x10p + 6   ``FCS_NEXT_ERRORS`` RW      end mark not where ``in_fcs_next``
-                                        said
-0x40        ``DROPPED_WORDS``   RW      words with tag 5 to 7
-0x41        ``PARITY_ERRORS``   RW      matching entries with bad parity
-0x42        ``HOST_ERRORS``     RW      host words answered ``ERROR``
-0x43        ``STATUS``          RO      bit 0 ``TABLE_BUSY``, bit 1 bitmap
-                                        ready as seen in the core domain
-==========  ==================  ======  ===================================
+==========  ===================  ======  ===================================
+address     name                 access  contents
+==========  ===================  ======  ===================================
+0x10p + 0   ``PORT_CFG``         RW      bit 0 mode (0 Q.922, 1 Cisco-HDLC),
+                                         bits 6:4 default class, bits 27:16
+                                         default queue
+0x10p + 1   ``FRAMES``           RW      descriptors sent
+0x10p + 2   ``MISSES``           RW      descriptors with miss set
+0x10p + 3   ``MARKED_FRAMES``    RW      frames marked with FECN or BECN
+0x10p + 4   ``LATE_MARKS``       RW      marks lost to the split-address
+                                         window
+0x10p + 5   ``HEADER_ERRORS``    RW      illegal address or header not
+                                         recognized
+0x10p + 6   ``FCS_NEXT_ERRORS``  RW      end mark not in lane
+                                         ``in_fcs_next - 1`` of the port's
+                                         next word, for 1 to 3
+0x40        ``DROPPED_WORDS``    RW      words with tag 5 to 7
+0x41        ``PARITY_ERRORS``    RW      lookups that met a matching entry
+                                         with bad parity
+0x42        ``HOST_ERRORS``      RW      host words answered ``ERROR``
+0x43        ``STATUS``           RO      bit 0 ``TABLE_BUSY``, bit 1 bitmap
+                                         ready as seen in the core domain
+==========  ===================  ======  ===================================
 
 (0x10p + 0 means 0x00, 0x10, 0x20 and 0x30 for ports 0 to 3.) A write to
 ``STATUS`` or to an unlisted address answers ``ERROR``.
@@ -223,14 +232,16 @@ host write and lookup in            no interaction: rows are independent
 neighbouring rows
 two host commands in one word       impossible by format: such a word is an
                                     ``ERROR`` and does nothing
-table command during the clear      ``BUSY``, nothing done
+table command during the clear      ``BUSY`` with a good address and
+                                    ``ERROR`` with a bad one, nothing done
 bitmap read meets a write to the    the write completes, the read may return
 same row                            either value for that one decision, and
                                     the FCS follows the mark written
 duplicate key in two ways           the lowest way hits
 counter read while it counts        the order is free for events of words
                                     presented up to 12 cycles before the
-                                    host word; earlier ones are included
+                                    host word. Earlier ones are included
+                                    and later ones are not
 counter write while it counts       the order is free in the same 12-cycle
                                     range
 ``PORT_CFG`` mode change with a     frames that start in words presented

@@ -55,9 +55,9 @@ octets   DLCI bits                   DLCI
 
 The address ends at the first octet with EA = 1. It must end no earlier than
 octet 2 and no later than octet 4. An address with EA = 1 in octet 1, or with
-EA = 0 in octets 1 to 4, is illegal. An illegal address is treated as a miss in
-the normal lookup slot (the slot the last address octet would have used, or
-octet 4), the frame is never marked, and ``HEADER_ERRORS`` counts it.
+EA = 0 in octets 1 to 4, is illegal. An illegal address is treated as a miss
+in the lookup slot of octet 4, with the port's defaults. The frame is never
+marked, and ``MISSES`` and ``HEADER_ERRORS`` count it.
 
 After the address come the control octet (0x03 for UI), an optional pad (0x00),
 the NLPID, and for NLPID 0x80 the SNAP header (three OUI bytes and two PID
@@ -104,10 +104,12 @@ format  frames              id
 3       Cisco-HDLC          protocol type in id[15:0], upper bits 0
 ======  ==================  ===============================================
 
-A frame's lookup starts when its address is complete: the last address octet
-for Q.922 (octet 4 if the address is illegal), or byte 4 for Cisco-HDLC. The
-first address that completes in a word goes to lookup lane 0 and the second to
-lookup lane 1. At most two addresses complete in one word.
+A frame's lookup starts in the byte slot of its last address octet for
+Q.922, of octet 4 when the address is illegal, or of byte 4 for Cisco-HDLC.
+The first lookup that starts in a word goes to lookup lane 0 and the second
+to lookup lane 1. Every lookup slot is at byte 2 to 4 of its frame, frames
+are at least eight bytes long and a flag lane separates them, so at most two
+lookups start in one word.
 
 Hashes
 ~~~~~~
@@ -149,10 +151,11 @@ bits       field
 =========  =====================================================
 
 A way hits when its entry is valid, its key equals the frame's key and its
-parity is good. An entry with bad parity whose key matches counts once in
-``PARITY_ERRORS`` and does not hit. When several ways hit (the host wrote one
-key twice), the lowest way wins. A frame with no hit, a frame with an illegal
-address, and every lookup during the table clear is a miss.
+parity is good. A lookup in which one or more ways hold its key with bad
+parity, valid or not, counts once in ``PARITY_ERRORS``, and those ways do not
+hit. When several ways hit (the host wrote one key twice), the lowest way
+wins. A frame with no hit, a frame with an illegal address, and every lookup
+during the table clear is a miss.
 
 The host writes whole entries, parity bit included, so it can plant a parity
 error on purpose.
@@ -239,9 +242,11 @@ When the FCS straddles two words, the deframer states it in advance:
 holds for the frame that is still open at the end of this word. The first
 FCS bytes are then corrected in this word, and the same correction is stored
 for the port and applied to the remaining FCS bytes in lanes 0 to
-``in_fcs_next - 1`` of the port's next word, however late it comes. When that
-word's end mark is not in lane ``in_fcs_next - 1``, ``FCS_NEXT_ERRORS`` counts
-it and its FCS bytes are corrected as its end mark places them.
+``in_fcs_next - 1`` of the port's next word, however late it comes. When
+``in_fcs_next`` is 1 to 3 and that word's end mark is not in lane
+``in_fcs_next - 1``, ``FCS_NEXT_ERRORS`` counts it. A value of 0 is not
+checked. A marked frame whose FCS does not fall where ``in_fcs_next`` said
+leaves with a bad FCS.
 
 Host commands
 -------------
@@ -250,10 +255,13 @@ Host frames (tag 4) start in byte lane 0 and carry exactly one 16-byte command
 in each word. Every host word has all 16 lanes valid, a start mark in lane 0 of
 the first word only, and an end mark in lane 15 of the last word only. The
 response is written into the same word and leaves with the fixed latency. A
-host word that breaks this format, or has an unknown opcode, gets the status
-``ERROR`` and touches nothing. A table command during the table clear gets
-``BUSY`` and touches nothing. Host frames get no descriptor. The command
-format and status codes are in the interface document.
+host word that breaks this format, or has an unknown opcode or a bad address,
+gets the status ``ERROR`` and touches nothing. A table command with a good
+address during the table clear gets ``BUSY`` and touches nothing. Every host
+word's marks open and close the host frame, also in a word answered
+``ERROR``. An end mark closes it, and otherwise a start mark opens it. Host
+frames get no descriptor. The command format and status codes are in the
+interface document.
 
 A table write goes to the same bank and row of both copies in the host word's
 own slot. A host word carries no line-port frame, so it never takes a read
@@ -348,7 +356,7 @@ A frame whose start left before the reset leaves without its end mark, and
 without its descriptor if its window had not completed. After the release each
 line port's words are dropped until that port's next start mark. In the word
 with that start, the lanes ahead of the start are emptied. The host port takes
-words again at once.
+words again at once, with no host frame open.
 
 After the release the core side clears both table copies (512 cycles). During
 the clear every lookup misses, no frame is marked, and host table commands
@@ -367,11 +375,14 @@ Congestion reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
 
 While ``qm_rst_n`` is low, updates are not accepted (``qm_cong_ready`` is 0)
-and the bitmap-ready flag is cleared. After the release the ``qm_clk`` side
-clears all four bitmaps (256 cycles) and then raises ``qm_cong_ready`` and the
-flag. The core side stops marking within three ``core_clk`` cycles of the flag
-falling and starts again after it rises. The update bus carries only changes,
-so the traffic manager must resend every congested queue once
+and the bitmap-ready flag is cleared. Both fall as the reset asserts, without
+waiting for a ``qm_clk`` edge. ``qm_clk`` may be stopped while ``qm_rst_n`` is
+low. The flag is then 0 and no frame is marked. After the release the
+``qm_clk`` side clears all four bitmaps (256 cycles) and then raises
+``qm_cong_ready`` and the flag, at most 260 ``qm_clk`` cycles after the
+release. The core side stops marking within three ``core_clk`` cycles of the
+flag falling and starts again after it rises. The update bus carries only
+changes, so the traffic manager must resend every congested queue once
 ``qm_cong_ready`` rises after a reset.
 
 Bitmap collisions
@@ -626,33 +637,25 @@ The speed grade ``sorong_pcl_125`` is a second implementation of the block
 for the chip's faster grade, which runs ``core_clk`` at 125 MHz (8.0 ns). It
 takes the fix revision's function and fits the same slot: the outline,
 pins, pin order, SRAM places and orientations and the supply grid are
-release 1.4's (``make dropin``). The 115 MHz revisions stay as they are.
+release 1.4's (``make dropin``). The grade leaves the 115 MHz revisions as
+they are.
 
 Sources
 ~~~~~~~
 
 The grade is built from the fix revision's sources: rtl/ and tb/ with
-eco/fix_rtl.patch and eco/fix_tb.patch, applied by make to copies, and two
-more patches applied to the grade's copy alone. The first, for timing,
-eco/g125_rtl.patch, registers the header error events ahead of their count
-and port select, which now follow the registers on the way to the
-counters: the counters see the same events in the same cycle, so the
-function is the same cycle for cycle. It was taken after the first
+eco/fix_rtl.patch and eco/fix_tb.patch, applied by make to copies, and one
+more patch, eco/g125_rtl.patch, applied to the grade's copy alone. It is
+there for timing. The header error events are registered ahead of their
+count and port select, which now follow the registers on the way to the
+counters. The counters see the same events in the same cycle, so the
+function is the same cycle for cycle. The patch was taken after the first
 implementation attempt, whose reports named the path from the port select
 of the header context through the window checks into
-``header_error_events`` as the one family that repair could not close
-(runs/grade-125.rst). The second, eco/g125_reset.patch, clears
-``qm_cong_ready`` with the synchronized qm reset as it asserts rather than
-at the next ``qm_clk`` edge. At 8.0 ns the patched bench's ``qm_reset`` run
-asserts the reset 0.63 ns after a ``qm_clk`` edge and found the flag still
-1 while the reset was low, against this plan ("Congestion reset alone":
-updates are not accepted, ``qm_cong_ready`` low); every register keeps its
-value at every edge, and only the output between an assertion and the next
-edge changes, to the 0 that the plan gives (doc/verification.rst, "The
-125 MHz speed grade"). The patched bench passes every run on the grade's
-RTL at 8.0 ns and at 8.695 ns (``make g125-bench-115``), with a latency of
-13 cycles in every run. Synthesis maps for delay with the flow's speed
-script against the 8.0 ns period.
+``header_error_events`` as the one family that repair could not close.
+The grade's sign-off runs the patched bench on the grade's RTL at 8.0 ns,
+and ``make g125-bench-115`` runs it at 8.695 ns as well. Synthesis maps for
+delay with the flow's speed script against the 8.0 ns period.
 
 Limits and budgets
 ~~~~~~~~~~~~~~~~~~

@@ -93,13 +93,14 @@ run                     what it checks                                          
                         changing every 40 cycles, words with two addresses;
                         prints ``gbps`` and ``peak_lookups`` and gives the
                         power activity
-``+test=formats``       every start and end byte lane on one port back to       5, 6, 16
-                        back; 2-, 3- and 4-octet addresses, NLPID, SNAP and
+``+test=formats``       every start and end byte lane on one port back to       5, 6, 16,
+                        back; 2-, 3- and 4-octet addresses, NLPID, SNAP and     25
                         Cisco-HDLC; two starts and two windows in one word;
-                        illegal EA, also in the second window of a word;
-                        unrecognized headers; window one word after the
-                        address at spacings 1 to 8; a mode change between
-                        two frames that meet in one word, so that a
+                        illegal EA, also in the second window of a word, and
+                        an illegal address from byte lane 15 behind two
+                        addresses; unrecognized headers; window one word
+                        after the address at spacings 1 to 8; a mode change
+                        between two frames that meet in one word, so that a
                         Cisco-HDLC octet 2 and a marked Q.922 lookup share
                         it; tags 5 to 7 and host words in traffic
 ``+test=fcs``           marked frames ending in every lane, back to back and    2, 3, 14
@@ -125,12 +126,14 @@ run                     what it checks                                          
                         while a word and both descriptors leave, and a table
                         write in the first cycle that answers ``OK``,
                         looked up at once
-``+test=qm_reset``      qm reset in traffic, ``qm_cong_ready`` low for the      8
+``+test=qm_reset``      qm reset in traffic, ``qm_cong_ready`` low for the      8, 24
                         256-cycle clear, no marks, resend taken in the first
-                        cycle after ready rises, marking resumes; then
-                        traffic and a second qm reset with ``test_mode`` at 1
-                        and ``scan_en`` at 0, where both resets bypass their
-                        synchronizers
+                        cycle after ready rises, marking resumes; a reset
+                        asserted just after a ``qm_clk`` edge with an update
+                        offered; ``qm_clk`` stopped with the reset low, from
+                        power-up and after ready; then traffic and a second
+                        qm reset with ``test_mode`` at 1 and ``scan_en`` at
+                        0, where both resets bypass their synchronizers
 ``+test=collision``     bitmap reads and writes on one row in the same          9
                         cycles, either mark accepted, FCS checked against the
                         mark written
@@ -298,49 +301,30 @@ The 125 MHz speed grade
 
 The grade runs the fix revision's patched bench, unchanged, with
 ``core_clk`` at 8.0 ns (``+period_ns=8.0``, which sign-off adds from
-eco/g125_design.json), on the grade's RTL: the fix's RTL with two patches
-of its own. eco/g125_rtl.patch registers the header error events ahead of
-their count and port select. eco/g125_reset.patch clears ``qm_cong_ready``
-(the register ``u_cong.ready_q``) with the synchronized qm reset as soon as
-it asserts, where the fix's RTL clears it at the next ``qm_clk`` edge. All
-twelve runs pass at 8.0 ns, with 16.0 Gb/s, two lookups a cycle and a
-latency of 13 cycles in every run, and sign-off's mutants (30 of 30, 19 of
-20, survivor 91 as above) and coverage (lines 100%, branches 99.56%) run on
-the grade's RTL at 8.0 ns.
+eco/g125_design.json), on the grade's RTL. That is the fix's RTL with one
+patch of its own, eco/g125_rtl.patch, which registers the header error
+events ahead of their count and port select. ``make g125-bench-115`` runs
+the same bench on the grade's RTL at 8.695 ns as well, with sign-off's
+design, bench, mutants and coverage checks, so that both benches are seen
+to pass unchanged on it.
 
-Without the second patch the ``qm_reset`` run failed at 8.0 ns with
-"qm_cong_ready high in qm reset" (run release-1.5, and signoff/pending at
-commit 6169a73). The bench samples ``qm_cong_ready`` 1 ns after each
-``qm_clk`` edge and fails when it reads 1 while ``qm_rst_n`` is low. At
-8.0 ns its traffic asserts ``qm_rst_n`` at 7,709.00 ns, 0.63 ns after the
-``qm_clk`` edge at 7,708.37 ns (a copy of the bench with two prints, not
-kept, gave those times). With the synchronous clear, ``ready_q`` stays 1 for
-up to one ``qm_clk`` cycle after an assertion, and at that next edge the
-traffic manager sees valid and ready both 1 and takes its update as
-accepted, while the reset side drops it. The plan says that
-``qm_cong_ready`` is 0 while ``qm_rst_n`` is low, and the requirements that
-no port accepts a transfer while the logic behind it is in reset; at
-8.695 ns the bench's assertions never fall in that window, so the 115 MHz
-revisions, whose RTL is frozen, keep the fault (README, Limitations).
-
-With the reset patch, ``ready_q`` is a flop with its asynchronous clear on
-the synchronized reset, like the ``core_clk`` side's registers. Every
-register takes the same value at every ``qm_clk`` edge as before: while the
-synchronized reset is low the old synchronous clear gave 0 at each edge,
-and the release comes from the synchronizer at an edge, at which the flag
-was 0 either way. Only the output between an assertion and the next edge
-differs, and it is now 0 there, as the plan says. ``make g125-bench-115``
-runs the same patched bench on the grade's RTL at 8.695 ns as well, with
-sign-off's design, bench, mutants and coverage checks, so both benches are
-seen to pass unchanged on it. No formal sequential equivalence between the
-fix's RTL and the grade's was run.
+On the grade's RTL of commit 9454055 all twelve runs passed at 8.0 ns, with
+16.0 Gb/s, two lookups a cycle and a latency of 13 cycles in every run, and
+sign-off's mutants (30 of 30, 19 of 20, survivor 91 as above) and coverage
+(lines 100%, branches 99.56%) were judged at 8.0 ns. That RTL already
+cleared ``qm_cong_ready`` as the qm reset asserts, but it did not yet give
+an illegal address octet 4's lookup slot, and these figures have not been
+taken again since. No formal sequential equivalence between the fix's RTL
+and the grade's was run.
 
 Not checked
 -----------
 
 Scan shift and the scan chains are left to the scan simulation, and
-``scan_en`` stays 0 in every run. A table entry with bad parity and its valid
-bit clear, two bad entries matching one key, ``in_fcs_next`` of 0 on a word
-whose frame then ends in lanes 0 to 2, and a marked frame whose
-``in_fcs_next`` disagrees with its end mark are not driven, because the
-interface leaves their result open.
+``scan_en`` stays 0 in every run. These cases, whose outcome the plan gives,
+are not driven:
+
+* a table entry with bad parity and its valid bit clear, and two entries
+  with bad parity that match one key;
+* ``in_fcs_next`` of 0 on a word whose frame then ends in lanes 0 to 2;
+* a marked frame whose ``in_fcs_next`` disagrees with its end mark.
