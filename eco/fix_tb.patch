@@ -13,7 +13,7 @@
          e = table_ram[w][hash_row(key, w)];
 --- a/tb/sorong_pcl_tb.sv
 +++ b/tb/sorong_pcl_tb.sv
-@@ -735,6 +735,9 @@
+@@ -779,6 +779,9 @@
      // mode changes between two frames that meet in one word of port 2
      mode_change_in_word();
  
@@ -23,15 +23,15 @@
      // tags 5 to 7 and host words between line words
      dropped = new(5);
      for (int k = 0; k < 240; k++) begin
-@@ -758,6 +761,7 @@
-     review("finding 5 (pending result read too early): header window one word after the address, spacings 1 to 8");
+@@ -807,6 +810,7 @@
      review("finding 6 (host and tags 5 to 7): tag 5 to 7 and host words in traffic, per-port FRAMES and DROPPED_WORDS");
      review("finding 16 (illegal EA): EA=1 in octet 1 and EA=0 in octets 1 to 4 give a miss, no mark and HEADER_ERRORS");
+     review("finding 16 (illegal EA): EA=1 in octet 1 from lane 15 behind two addresses, ports 0, 1 and 3, congested neighbour");
 +    review("release 1.4 finding 15 (fix is not the production stepping): two-octet DLCI 0 and 1023 miss unmarked on both lookup lanes");
    endtask
  
-   // The frame continuing into the word keeps its old mode and the one that
-@@ -783,6 +787,171 @@
+   task automatic read_register(bit [7:0] address, output int value);
+@@ -996,6 +1000,171 @@
      if (circuits[$] == marked) void'(circuits.pop_back());
    endtask
  

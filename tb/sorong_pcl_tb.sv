@@ -12,6 +12,7 @@ module sorong_pcl_tb;
 
   logic core_clk = 0;
   logic qm_clk = 0;
+  bit qm_clock_held = 0;
   logic core_rst_n = 1;
   logic qm_rst_n = 1;
 
@@ -101,7 +102,19 @@ module sorong_pcl_tb;
   // qm_clk starts at an offset that keeps its edges off the core edges
   initial begin
     #3.37;
-    forever #(qm_period / 2.0) qm_clk = ~qm_clk;
+    forever begin
+      #(qm_period / 2.0);
+      if (!qm_clock_held || qm_clk) qm_clk = ~qm_clk;
+    end
+  end
+
+  // qm_cong_ready between the qm_clk edges, also while qm_clk is held
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      if (model != null && !qm_rst_n && qm_cong_ready)
+        model.error("qm_cong_ready high while qm_rst_n is low");
+    end
   end
 
   // watchdog
@@ -135,6 +148,9 @@ module sorong_pcl_tb;
   int qm_clear_cycles = -1;
   int cong_taken = 0;
   int first_take_delay = -1;
+  bit offer_reset_request = 0;
+  bit [11:0] offer_queue = 0;
+  real offer_edge_time = 0.0;
 
   // one core cycle: check what left, then present the next word
 
@@ -232,6 +248,30 @@ module sorong_pcl_tb;
         qm_cong_queue = 12'(cong_queue[0]);
         qm_cong_set = cong_value[0];
       end
+    end
+  end
+
+  // A qm reset timed from a qm_clk edge, on request from the core side. It
+  // runs here and not in a fork, because a fork keeps Verilator from
+  // inlining the bench into its root and the bench then builds many times slower.
+  initial begin
+    forever begin
+      wait (offer_reset_request);
+      @(posedge qm_clk);
+      offer_edge_time = $realtime;
+      congest(offer_queue, 1);
+      #0.63;
+      qm_reset_assert();
+      #0.05;
+      if (qm_cong_ready) model.error("qm_cong_ready still high 0.05 ns after qm_rst_n fell");
+      #(qm_period - 0.7);
+      if (qm_cong_ready || !qm_cong_valid)
+        model.error($sformatf("at the qm_clk edge after qm_rst_n fell, qm_cong_valid %0d and qm_cong_ready %0d",
+                              qm_cong_valid, qm_cong_ready));
+      repeat (10) @(posedge qm_clk);
+      #0.63;
+      qm_reset_release();
+      offer_reset_request = 0;
     end
   end
 
@@ -517,10 +557,14 @@ module sorong_pcl_tb;
 
   // queue pool on distinct bitmap rows, circuits on every port, half the pool congested
   task automatic standard_setup();
+    start_up();
+    traffic_setup();
+  endtask
+
+  task automatic traffic_setup();
     bit [11:0] forward;
     bit [11:0] reverse;
     int octets;
-    start_up();
     configure_ports();
     pool.delete();
     for (int i = 0; i < 24; i++) pool.push_back({8'(i * 10 + 5), 4'(random.range(0, 15))});
@@ -753,11 +797,180 @@ module sorong_pcl_tb;
       end
     end
     settle();
+
+    // illegal address from lane 15 behind two other addresses
+    lane15_illegal_cases();
+
     check_counters();
     $display("formats: %0d words with tags 5 to 7", dropped_words);
     review("finding 5 (pending result read too early): header window one word after the address, spacings 1 to 8");
     review("finding 6 (host and tags 5 to 7): tag 5 to 7 and host words in traffic, per-port FRAMES and DROPPED_WORDS");
     review("finding 16 (illegal EA): EA=1 in octet 1 and EA=0 in octets 1 to 4 give a miss, no mark and HEADER_ERRORS");
+    review("finding 16 (illegal EA): EA=1 in octet 1 from lane 15 behind two addresses, ports 0, 1 and 3, congested neighbour");
+  endtask
+
+  task automatic read_register(bit [7:0] address, output int value);
+    bit [127:0] response;
+    host_wait(OP_REG_READ, {8'h00, address}, 0, response);
+    value = int'(response[47:32]);
+  endtask
+
+  // idle until the word of a given cycle leaves
+  task automatic wait_output(int presented);
+    while (cycle < presented + LATENCY) idle(1);
+  endtask
+
+  function automatic void expect_descriptor(int channel, string name, int p, bit [11:0] queue,
+                                            bit [2:0] service_class, bit miss);
+    bit valid = channel ? desc1_valid : desc0_valid;
+    bit [1:0] seen_port = channel ? desc1_port : desc0_port;
+    bit [11:0] seen_queue = channel ? desc1_queue : desc0_queue;
+    bit [2:0] seen_class = channel ? desc1_class : desc0_class;
+    bit seen_miss = channel ? desc1_miss : desc0_miss;
+    if (!valid || seen_port != 2'(p) || seen_queue != queue || seen_class != service_class || seen_miss != miss)
+      model.error($sformatf("%s: desc%0d valid %0d port %0d queue %03h class %0d miss %0d, expected %0d %03h %0d %0d",
+                            name, channel, valid, seen_port, seen_queue, seen_class, seen_miss, p, queue,
+                            service_class, miss));
+  endfunction
+
+  // a circuit whose key no other circuit has, and never a two-octet DLCI 0 or 1023
+  function automatic circuit fresh_circuit(int p, int octets, bit [11:0] forward, bit [11:0] reverse,
+                                           bit fecn_enable, bit becn_enable, bit [2:0] service_class);
+    circuit c;
+    bit taken;
+    do begin
+      c = make_circuit(p, octets, forward, reverse, fecn_enable, becn_enable);
+      taken = (octets == 2) && (c.ident == 0 || c.ident == 1023);
+      foreach (circuits[i]) if (circuit_key(circuits[i]) == circuit_key(c)) taken = 1;
+    end while (taken);
+    c.service_class = service_class;
+    return c;
+  endfunction
+
+  // Three words of one port. Frame A has octets 1 to 3 of a four-octet
+  // address in lanes 13 to 15 and ends in lane 4 of the second word, frame B
+  // (circuit K) fills lanes 6 to 13, and frame C starts in lane 15 with
+  // octet 1 = 0x8F. So three addresses seem to end in the second word, but
+  // C's lookup takes octet 4's slot in the third word, where frame D may
+  // follow C.
+  task automatic lane15_illegal_case(int p, circuit front, circuit k, circuit tail, bit send_tail, int gap);
+    octets_t a;
+    octets_t c_frame;
+    word_t w[3];
+    word_t seen;
+    int presented[3];
+    int offsets[4] = '{REG_FRAMES, REG_MISSES, REG_MARKED_FRAMES, REG_HEADER_ERRORS};
+    int counts_before[4];
+    int counts_after[4];
+    int want[4];
+    bit [31:0] config_word = model.port_config[p];
+    bit marked = k.fecn_enable && k.becn_enable && cong_state[k.forward] && cong_state[k.reverse];
+    string name = $sformatf("lane 15 illegal address, port %0d", p);
+
+    drain(p);
+    idle(16);
+    foreach (offsets[i]) read_register(8'(p * 16 + offsets[i]), counts_before[i]);
+
+    // A's first FCS byte must not read as a control octet, so A is never recognized
+    for (int spare = 0; spare < 4; spare++) begin
+      a = q922_address(4, front.ident, 0, 0, 2'(spare));
+      a = close_frame(a, 8, random, 0);
+      if (a[4] != 8'h03) break;
+    end
+    c_frame = close_frame('{8'h8F, 8'h00, 8'h12, 8'h34}, 8, random, 0);
+
+    streams[p].align(13);
+    streams[p].push_frame(a);
+    streams[p].push_frame(circuit_frame(k, 8, HDR_IPV4, 0, 0));
+    streams[p].push_frame(c_frame);
+    if (send_tail) streams[p].push_frame(circuit_frame(tail, 8, HDR_IPV4, 0, 0));
+    foreach (w[i]) w[i] = streams[p].pop_word();
+    if (w[0].lane_valid != 16'hE000 || w[0].sof != 16'h2000 || w[0].fcs_next != 0 ||
+        w[1].lane_valid != 16'hBFDF || w[1].sof != 16'h8040 || w[1].eof != 16'h2010 || w[1].fcs_next != 0 ||
+        w[2].sof != (send_tail ? 16'h0100 : 16'h0000) || w[2].eof != (send_tail ? 16'h8040 : 16'h0040))
+      model.error($sformatf("bench: %s, words not laid out as planned", name));
+
+    step(w[0]);
+    presented[0] = cycle;
+    step(w[1]);
+    presented[1] = cycle;
+    filler(gap, p);
+    step(w[2]);
+    presented[2] = cycle;
+
+    // A on channel 0 and B on channel 1, B marked when K is congested
+    wait_output(presented[1]);
+    expect_descriptor(0, {name, ", frame A"}, p, front.forward, front.service_class, 0);
+    expect_descriptor(1, {name, ", frame B"}, p, k.forward, k.service_class, 0);
+    seen = w[1];
+    if (marked) seen.data[63:56] |= 8'h0C;
+    if (out_data[63:56] != seen.data[63:56] || out_data[127:120] != 8'h8F)
+      model.error($sformatf("%s: B's octet 2 %02h and C's octet 1 %02h, expected %02h and 8f", name,
+                            out_data[63:56], out_data[127:120], seen.data[63:56]));
+
+    // C a miss on channel 0 with its bytes as they came, D a hit beside it
+    wait_output(presented[2]);
+    expect_descriptor(0, {name, ", frame C"}, p, config_word[27:16], config_word[6:4], 1);
+    if (send_tail) expect_descriptor(1, {name, ", frame D"}, p, tail.forward, tail.service_class, 0);
+    else if (desc1_valid) model.error($sformatf("%s: desc1_valid 1 beside frame C", name));
+    if (out_data[55:0] != w[2].data[55:0])
+      model.error($sformatf("%s: frame C leaves as %014h, sent as %014h", name, out_data[55:0],
+                            w[2].data[55:0]));
+
+    // C counts as a miss and a header error, A as a header error
+    settle();
+    idle(16);
+    foreach (offsets[i]) read_register(8'(p * 16 + offsets[i]), counts_after[i]);
+    want = '{send_tail ? 4 : 3, 1, marked ? 1 : 0, 2};
+    foreach (offsets[i]) begin
+      if (((counts_after[i] - counts_before[i]) & 16'hFFFF) != want[i])
+        model.error($sformatf("%s: register %02h rose by %0d, expected %0d", name, p * 16 + offsets[i],
+                              (counts_after[i] - counts_before[i]) & 16'hFFFF, want[i]));
+    end
+  endtask
+
+  // Port defaults that no circuit uses, K uncongested (queue 1933, class 6)
+  // or congested with both marks enabled. Ports 0, 1 and 3 are in Q.922 mode.
+  task automatic lane15_illegal_cases();
+    int ports[4] = '{0, 0, 3, 1};
+    bit congested[4] = '{0, 1, 1, 0};
+    bit send_tail[4] = '{0, 1, 0, 1};
+    int gaps[4] = '{0, 0, 2, 5};
+    circuit front;
+    circuit k;
+    circuit tail;
+    int p;
+
+    idle(16);
+    reg_write(8'h00, port_config_word(0, 12'h200, 3'd2));
+    reg_write(8'h10, port_config_word(0, 12'h201, 3'd3));
+    reg_write(8'h30, port_config_word(0, 12'h203, 3'd5));
+    idle(16);
+
+    foreach (ports[v]) begin
+      p = ports[v];
+      front = fresh_circuit(p, 4, 12'h5A0 + 12'(p), 12'h0, 0, 0, 3'd4);
+      if (congested[v]) begin
+        k = fresh_circuit(p, 2, 12'h7A0 + 12'(v), 12'h7B0 + 12'(v), 1, 1, 3'd6);
+        congest(k.forward, 1);
+        congest(k.reverse, 1);
+        wait_congestion();
+      end else begin
+        k = fresh_circuit(p, 2, 12'd1933, 12'h0, 0, 0, 3'd6);
+      end
+      tail = fresh_circuit(p, 2, 12'h6B0 + 12'(p), 12'h0, 0, 0, 3'd1);
+      install(front);
+      install(k);
+      install(tail);
+      if (circuits[$] != tail || circuits[$-1] != k || circuits[$-2] != front)
+        model.error($sformatf("bench: no free way for a circuit of port %0d", p));
+      idle(2);
+      lane15_illegal_case(p, front, k, tail, send_tail[v], gaps[v]);
+    end
+
+    idle(16);
+    configure_ports();
+    idle(16);
   endtask
 
   // The frame continuing into the word keeps its old mode and the one that
@@ -1202,7 +1415,8 @@ module sorong_pcl_tb;
     int marks_before;
     int marks_during;
 
-    standard_setup();
+    qm_held_power_up();
+    traffic_setup();
     foreach (pool[i]) congest(pool[i], 1);
     wait_congestion();
     random_traffic(300);
@@ -1255,7 +1469,156 @@ module sorong_pcl_tb;
     if (qm_clear_cycles < 256 || qm_clear_cycles > 264)
       model.error($sformatf("bitmap clear in test mode took %0d qm_clk cycles", qm_clear_cycles));
     if (model.marks_seen == marks_during) model.error("no marking after the reset in test mode");
+
+    // qm reset on an offered update, then with qm_clk stopped
+    qm_reset_on_offer();
+    qm_reset_clock_stopped();
+    settle();
+    check_counters();
     review("finding 8 (qm reset loses standing congestion): ready low through the clear, no marks, resend taken in the first cycle");
+    review("finding 24 (qm_cong_ready in qm reset): ready low from the fall, offer at the edge not taken, qm_clk held or stopped, no marks");
+  endtask
+
+  task automatic check_status_ready(bit want, string when);
+    bit [127:0] response;
+    host_wait(OP_REG_READ, {8'h00, REG_STATUS}, 0, response);
+    if (response[33] != want) model.error($sformatf("STATUS bit 1 reads %0d %s", response[33], when));
+  endtask
+
+  // MARKED_FRAMES of every port added up, once the counters are still
+  task automatic read_marked_frames(output int total);
+    int value;
+    idle(16);
+    total = 0;
+    for (int p = 0; p < 4; p++) begin
+      read_register(8'(p * 16 + REG_MARKED_FRAMES), value);
+      total += value;
+    end
+  endtask
+
+  // Power-up with qm_clk still and qm_rst_n low. The bitmaps hold whatever
+  // the SRAMs woke up with, so every frame must stay unmarked, with the flag
+  // at 0, until the qm side has run and finished its clear.
+  task automatic qm_held_power_up();
+    string phases[3] = '{"with qm_clk held", "with qm_clk running in reset", "during the bitmap clear"};
+    int marked;
+    int p;
+
+    qm_clock_held = 1;
+    idle(6);
+    checking = 1;
+    idle(2);
+    core_reset_release();
+    idle(4);
+    wait_table_ready();
+    configure_ports();
+    for (int i = 0; i < 9; i++) begin
+      p = (i % 3 == 2) ? 3 : i % 3;
+      install(make_circuit(p, (p == 1) ? 3 + i % 2 : 2 + i % 3, 12'(random.next()), 12'(random.next()), 1, 1));
+    end
+
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase == 1) qm_clock_held = 0;
+      if (phase == 2) qm_reset_release();
+      random_traffic(60);
+      settle();
+      check_status_ready(0, phases[phase]);
+    end
+    read_marked_frames(marked);
+    if (qm_ready_seen) model.error("bench: qm_cong_ready rose before the power-up checks ended");
+    if (marked != 0) model.error($sformatf("%0d frames marked before the qm side left reset", marked));
+    wait_qm_ready();
+  endtask
+
+  // The traffic manager offers an update at a qm_clk edge and qm_rst_n falls
+  // 0.63 ns later. Ready must fall with the reset, so the next edge takes
+  // nothing and the update stays offered until ready rises after the clear.
+  task automatic qm_reset_on_offer();
+    bit [11:0] queue = pool_queue(0);
+
+    wait_congestion();
+    if (!qm_ready_seen) model.error("bench: qm_cong_ready low before the offer");
+    offer_queue = queue;
+    offer_reset_request = 1;
+    while (offer_reset_request) random_traffic(1);
+
+    for (int q = 0; q < 4096; q++) if (cong_state[q]) congest(12'(q), 1);
+    for (int k = 0; k < 800 && !qm_ready_seen; k++) random_traffic(1);
+    random_traffic(200);
+    $display("qm reset on an offer: edge at %0.3f ns, clear took %0d qm cycles, held update taken %0d cycle after ready",
+             offer_edge_time, qm_clear_cycles, first_take_delay);
+    if (qm_clear_cycles < 256 || qm_clear_cycles > 264)
+      model.error($sformatf("bitmap clear after the reset on an offer took %0d qm_clk cycles", qm_clear_cycles));
+    if (first_take_delay != 1) model.error($sformatf("held update taken %0d cycles after ready rose", first_take_delay));
+  endtask
+
+  // frames on congested circuits with both marks enabled, each sent whole
+  task automatic send_marked(circuit hot[$], int count);
+    circuit c;
+    for (int i = 0; i < count; i++) begin
+      c = hot[i % hot.size()];
+      streams[c.port].push_frame(circuit_frame(c, 20, HDR_IPV4, 0, 0));
+      drain(c.port);
+    end
+  endtask
+
+  // qm_clk stops low and then qm_rst_n falls. With no edge to come, the flag
+  // must fall with the reset itself, and frames presented from three core
+  // cycles later are not marked.
+  task automatic qm_reset_clock_stopped();
+    circuit hot[$];
+    bit [11:0] forward = 12'h7E1;
+    bit [11:0] reverse = 12'h7F2;
+    int marked_before;
+    int marked_after;
+
+    hot.push_back(fresh_circuit(0, 2, forward, reverse, 1, 1, 3'd5));
+    hot.push_back(fresh_circuit(1, 3, forward, reverse, 1, 1, 3'd2));
+    hot.push_back(fresh_circuit(3, 4, forward, reverse, 1, 1, 3'd0));
+    foreach (hot[i]) install(hot[i]);
+    congest(forward, 1);
+    congest(reverse, 1);
+    wait_congestion();
+    settle();
+
+    // marked while the flag is up
+    read_marked_frames(marked_before);
+    send_marked(hot, 12);
+    read_marked_frames(marked_after);
+    if (((marked_after - marked_before) & 16'hFFFF) != 12)
+      model.error($sformatf("%0d of 12 frames marked before qm_clk stopped",
+                            (marked_after - marked_before) & 16'hFFFF));
+    check_status_ready(1, "before qm_clk stopped");
+
+    qm_clock_held = 1;
+    while (qm_clk) idle(1);
+    idle(2);
+    marked_before = marked_after;
+    qm_reset_assert();
+    #0.05;
+    if (qm_cong_ready) model.error("qm_cong_ready still high 0.05 ns after qm_rst_n fell with qm_clk stopped");
+    idle(2);
+    send_marked(hot, 24);
+    check_status_ready(0, "with qm_clk stopped in qm reset");
+    read_marked_frames(marked_after);
+    if (marked_after != marked_before)
+      model.error($sformatf("%0d frames marked with qm_clk stopped in qm reset",
+                            (marked_after - marked_before) & 16'hFFFF));
+
+    // clock back, release, and the traffic manager resends
+    qm_clock_held = 0;
+    idle(6);
+    qm_reset_release();
+    for (int k = 0; k < 800 && !qm_ready_seen; k++) random_traffic(1);
+    if (!qm_ready_seen) model.error("qm_cong_ready never rose after the reset with qm_clk stopped");
+    for (int q = 0; q < 4096; q++) if (cong_state[q]) congest(12'(q), 1);
+    wait_congestion();
+    settle();
+    read_marked_frames(marked_before);
+    send_marked(hot, 12);
+    read_marked_frames(marked_after);
+    if (((marked_after - marked_before) & 16'hFFFF) != 12)
+      model.error($sformatf("%0d of 12 frames marked after the resend", (marked_after - marked_before) & 16'hFFFF));
   endtask
 
   // bitmap reads meeting writes on one row
