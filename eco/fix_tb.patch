@@ -23,7 +23,7 @@
      // tags 5 to 7 and host words between line words
      dropped = new(5);
      for (int k = 0; k < 240; k++) begin
-@@ -807,6 +810,7 @@
+@@ -808,6 +811,7 @@
      review("finding 6 (host and tags 5 to 7): tag 5 to 7 and host words in traffic, per-port FRAMES and DROPPED_WORDS");
      review("finding 16 (illegal EA): EA=1 in octet 1 and EA=0 in octets 1 to 4 give a miss, no mark and HEADER_ERRORS");
      review("finding 16 (illegal EA): EA=1 in octet 1 from lane 15 behind two addresses, ports 0, 1 and 3, congested neighbour");
@@ -31,7 +31,7 @@
    endtask
  
    task automatic read_register(bit [7:0] address, output int value);
-@@ -996,6 +1000,171 @@
+@@ -1021,6 +1025,171 @@
      if (circuits[$] == marked) void'(circuits.pop_back());
    endtask
  

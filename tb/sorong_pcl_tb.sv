@@ -800,6 +800,7 @@ module sorong_pcl_tb;
 
     // illegal address from lane 15 behind two other addresses
     lane15_illegal_cases();
+    cisco_bad_address_cases();
 
     check_counters();
     $display("formats: %0d words with tags 5 to 7", dropped_words);
@@ -926,6 +927,30 @@ module sorong_pcl_tb;
       if (((counts_after[i] - counts_before[i]) & 16'hFFFF) != want[i])
         model.error($sformatf("%s: register %02h rose by %0d, expected %0d", name, p * 16 + offsets[i],
                               (counts_after[i] - counts_before[i]) & 16'hFFFF, want[i]));
+    end
+  endtask
+
+  // A Cisco-HDLC address byte other than 0x0F or 0x8F can have bit 0 clear,
+  // and with an odd type the first three bytes would read as a three-octet
+  // Q.922 address. The lookup must still wait for byte 4, also when byte 4
+  // is in the next word.
+  task automatic cisco_bad_address_cases();
+    bit [7:0] addresses[3] = '{8'h0E, 8'h8E, 8'h0F};
+    circuit c;
+    octets_t f;
+
+    do c = fresh_circuit(2, 0, 12'h6C2, 12'h0, 0, 0, 3'd6);
+    while (!c.ident[8]);
+    install(c);
+    drain(2);
+    foreach (addresses[a]) begin
+      for (int lane = 12; lane < 16; lane++) begin
+        streams[2].align(lane);
+        f = circuit_frame(c, 16, HDR_IPV4, 0, 0);
+        f[0] = addresses[a];
+        streams[2].push_frame(fix_fcs(f));
+        drain(2);
+      end
     end
   endtask
 
