@@ -627,15 +627,25 @@ proc trim_clock_rounds {root tolerance estimate levels rounds} {
     puts [format "clock trim %s: kept the sizes of a spread of %.3f ns" $root $best]
 }
 
-# Clock pin edges. Sign-off holds clock pins to 150 ps at typical, which is
-# about 250 ps at slow. A tree buffer whose loads see an edge over the limit
-# at slow takes the next size up, after the trim, which may have made it
-# smaller.
-proc repair_clock_edges {limit estimate} {
+# Clock pin edges. A tree buffer whose loads see an edge over the limit at
+# slow takes the next size up, after the trim, which may have made it
+# smaller. With split set, a leaf already at its largest size has its
+# registers cut in two, and the half farther from it moves to a copy of the
+# leaf at that half's centre, on the same branch net. That serves a leaf
+# whose registers are spread so far that its wire alone makes the edge,
+# where no driver size helps. Buffers above the leaves keep their loads,
+# so that the trunk stays balanced. The old net keeps its extracted parasitics until
+# it is routed again, so a buffer is split once.
+proc repair_clock_edges {limit estimate {split 0}} {
     for {set round 0} {$round < 3} {incr round} {
         set resized 0
+        set copied 0
         foreach inst [[ord::get_db_block] getInsts] {
-            if {![regexp {^clk(trunk|g|leaf|free|deep|sram)_} [$inst getName]]} {
+            set name [$inst getName]
+            if {![regexp {^clk(trunk|g|leaf|free|deep|sram)_} $name]} {
+                continue
+            }
+            if {[info exists ::clock_split_done] && [dict exists $::clock_split_done $name]} {
                 continue
             }
             set edge 0.0
@@ -643,18 +653,64 @@ proc repair_clock_edges {limit estimate} {
                 set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
                 set edge [expr {max($edge, [get_property $pin slew_max])}]
             }
-            if {$edge > $limit} {
-                incr resized [resize_step $inst 1]
+            if {$edge <= $limit} {
+                continue
+            }
+            if {[resize_step $inst 1]} {
+                incr resized
+            } elseif {$split && [string match clkleaf_* $name]} {
+                incr copied [split_clock_loads $inst $edge]
             }
         }
         if {$estimate} {
             estimate_parasitics -placement
         }
-        puts "clock edges: $resized buffers made larger for edges over $limit ns"
-        if {!$resized} {
+        puts "clock edges: $resized buffers made larger and $copied split for edges over $limit ns"
+        if {!$resized && !$copied} {
             break
         }
     }
+}
+
+proc split_clock_loads {inst edge} {
+    set name [$inst getName]
+    dict set ::clock_split_done $name 1
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+
+    # held cells (spare flops) keep their clock net
+    set items {}
+    foreach term [clock_loads $output_net] {
+        if {![[$term getInst] isDoNotTouch]} {
+            lappend items [term_item $term]
+        }
+    }
+
+    # the copy must not take the input net past a fanout of 8
+    set fanout [llength [clock_loads $input_net]]
+    if {[llength $items] < 2 || $fanout >= 8} {
+        puts [format "clock edges: %s at %.3f ns not split, %d loads to move and %d on its input net" \
+            $name $edge [llength $items] $fanout]
+        return 0
+    }
+
+    lassign [$inst getLocation] x y
+    set halves {}
+    foreach half [bisect_items $items 2] {
+        lassign [item_centre $half] cx cy
+        lappend halves [list [expr {abs($cx - $x) + abs($cy - $y)}] $half]
+    }
+    set far [lindex [lsort -integer -index 0 $halves] end 1]
+    lassign [item_centre $far] cx cy
+    set copy [new_cell [[$inst getMaster] getName] ${name}_split $cx $cy]
+    dict set ::clock_split_done [$copy getName] 1
+    set copy_net [new_clock_net [$output_net getName]_split]
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    move_terms $far $copy_net
+    puts [format "clock edges: %s at %.3f ns split, %d of its loads to %s" \
+        $name $edge [llength $far] [$copy getName]]
+    return 1
 }
 
 # Useful skew where a path family ends early. After setup repair, a leaf

@@ -11,9 +11,9 @@ snapshot_routed
 remove_fillers
 global_route -start_incremental
 trim_clock_rounds core_clk 0.025 0 {node tap branch leaf} 4
-repair_clock_edges 0.2 0
+repair_clock_edges $::clock_edge_limit 0 1
 deepen_early_branches core_clk 0.1 0
-repair_clock_edges 0.2 0
+repair_clock_edges $::clock_edge_limit 0 1
 report_clock_spread core_clk
 
 legalize_changed

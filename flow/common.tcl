@@ -25,6 +25,12 @@ set ::sram_clock_stages {
 # global routing (its parasitics), in ns
 set ::tree_setup_margin 0.1
 set ::groute_setup_margin 0.05
+# Clock pin edge limit at slow of the post-route clock trim, in ns.
+# Sign-off holds clock pins to 150 ps at typical. An edge that the wire
+# makes reads about 0.78 of its slow value at typical (173 ps against
+# 0.222 ns on a spread leaf of the grade's release-1.5e run), so 0.185 ns
+# at slow keeps such an edge near 145 ps.
+set ::clock_edge_limit 0.185
 # the cell of a useful-skew stage ahead of an early failing leaf, or none
 # (flow/clock_build.tcl, delay_failing_leaves)
 set ::useful_skew_stage ""
