@@ -42,13 +42,13 @@ The same routed database, timed by a flow session with ``extract_corners``
    wns_slow -0.32913495083210664
    hold_fast -0.04959677253716722
 
-=====================  ==========  ==========  =================
-figure                 flow before  flow after  sign-off
-=====================  ==========  ==========  =================
-setup WNS, slow, func  +0.484 ns   -0.329 ns   -0.329 ns
-hold WNS, fast, func   -0.243 ns   -0.050 ns   -0.050 ns
-worst setup endpoint   (other)     u_rewrite.out_data[35]  u_rewrite.out_data[35]
-=====================  ==========  ==========  =================
+=====================  ===========  ======================  ======================
+figure                 flow before  flow after              sign-off
+=====================  ===========  ======================  ======================
+setup WNS, slow, func  +0.484 ns    -0.329 ns               -0.329 ns
+hold WNS, fast, func   -0.243 ns    -0.050 ns               -0.050 ns
+worst setup endpoint   (other)      u_rewrite.out_data[35]  u_rewrite.out_data[35]
+=====================  ===========  ======================  ======================
 
 Both figures agree to the picosecond, well inside the 25 ps asked for. The
 estimates before routing are not compared here: they use the scaled fit, and

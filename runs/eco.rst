@@ -71,13 +71,13 @@ eco-trial-5
 
 On the base of ``base-closure-1``, from its extracted parasitics:
 
-=====================================  ===========  ===========  ===========
-figure (flow, extracted)               base         after round 1  after round 2
-=====================================  ===========  ===========  ===========
-setup WNS, slow, func                  +0.011 ns    +0.033 ns    +0.032 ns
-hold WNS, fast, 60 ps uncertainty      +0.014 ns    +0.015 ns    +0.014 ns
-pins over transition (1.0 ns, SRAM)    263          0            0
-=====================================  ===========  ===========  ===========
+===================================  =========  =============  =============
+figure (flow, extracted)             base       after round 1  after round 2
+===================================  =========  =============  =============
+setup WNS, slow, func                +0.011 ns  +0.033 ns      +0.032 ns
+hold WNS, fast, 60 ps uncertainty    +0.014 ns  +0.015 ns      +0.014 ns
+pins over transition (1.0 ns, SRAM)  263        0              0
+===================================  =========  =============  =============
 
 .. code-block:: text
 
@@ -113,14 +113,14 @@ the base landed where the plan expected, on the pin registers of the north
 edge and on scan data inputs. The same report run on the base lists its 343
 hold buffers and the setup slack at slow of the endpoint behind each:
 
-============================  =======  ==============================
-endpoint                      buffers  least setup slack at the endpoint
-============================  =======  ==============================
-input pin registers (``s0_``)  169     2.788 ns
-scan data inputs (SCD)         164     2.867 ns
-other registers                10      6.725 ns
+=============================  =======  =================================
+endpoint                       buffers  least setup slack at the endpoint
+=============================  =======  =================================
+input pin registers (``s0_``)  169      2.788 ns
+scan data inputs (SCD)         164      2.867 ns
+other registers                10       6.725 ns
 SRAM inputs                    0
-============================  =======  ==============================
+=============================  =======  =================================
 
 No SRAM input needed a hold buffer, because the SRAM clocks lead the registers
 by about 0.3 ns (runs/clock-tree.rst), which adds to their hold slack. Every

@@ -51,14 +51,14 @@ Attempt 1: the base flow at 8.0 ns (run g125-trial)
 Cause and fix: none yet; the trial taken on with the base's scripts and
 margins at the grade's period, to see what repair closes.
 
-================================  ========  ========  ========
-stage                             setup ns  TNS ns    hold ns
-================================  ========  ========  ========
-placed                            -0.981    -76.30    -0.097
-tree and its repair               -0.193    -1.22     +0.045
-global route and its repair       -0.619    -4.24     +0.050
-detailed route, routed clock trim -0.414    -3.30     -0.024
-================================  ========  ========  ========
+=================================  ========  ======  =======
+stage                              setup ns  TNS ns  hold ns
+=================================  ========  ======  =======
+placed                             -0.981    -76.30  -0.097
+tree and its repair                -0.193    -1.22   +0.045
+global route and its repair        -0.619    -4.24   +0.050
+detailed route, routed clock trim  -0.414    -3.30   -0.024
+=================================  ========  ======  =======
 
 The tree stage's repair closed every lane family: only the eight
 ``header_error_events`` endpoints stayed, at -0.193 ns. Their path after
@@ -97,14 +97,14 @@ function is the same cycle for cycle; the patched bench passes on it at
 8.695 ns (``make g125-bench-115``) and at 8.0 ns but for the qm_reset run
 (below), with a latency of 13 cycles.
 
-================================  ========  ========  ========
-stage                             setup ns  TNS ns    hold ns
-================================  ========  ========  ========
-placed                            -0.684    -61.24    -0.124
-tree and its repair               -0.004    -0.004    +0.048
-global route and its repair       +0.013    0.000     -0.003
-detailed route, routed clock trim -0.174    -0.55     -0.022
-================================  ========  ========  ========
+=================================  ========  ======  =======
+stage                              setup ns  TNS ns  hold ns
+=================================  ========  ======  =======
+placed                             -0.684    -61.24  -0.124
+tree and its repair                -0.004    -0.004  +0.048
+global route and its repair        +0.013    0.000   -0.003
+detailed route, routed clock trim  -0.174    -0.55   -0.022
+=================================  ========  ======  =======
 
 The header error family came out of the tree stage at -0.004 ns, and two
 leaves took a useful-skew stage. After detailed routing the worst paths
@@ -125,16 +125,16 @@ the grade's settings repair setup to a 0.4 ns margin after the tree and to
 instead of two, which puts the banks one stage further ahead of their read
 registers; the bitmaps keep two.
 
-================================  ========  ========  ========
-stage                             setup ns  TNS ns    hold ns
-================================  ========  ========  ========
-placed                            -0.684    -61.24    -0.124
-tree and its repair               +0.124    0.000     +0.048
-global route and its repair       +0.141    0.000     +0.044
-detailed route, routed clock trim +0.065    0.000     -0.023
-post-route repair                 +0.173    0.000     +0.022
-post-route sizing, final          +0.173    0.000     +0.022
-================================  ========  ========  ========
+=================================  ========  ======  =======
+stage                              setup ns  TNS ns  hold ns
+=================================  ========  ======  =======
+placed                             -0.684    -61.24  -0.124
+tree and its repair                +0.124    0.000   +0.048
+global route and its repair        +0.141    0.000   +0.044
+detailed route, routed clock trim  +0.065    0.000   -0.023
+post-route repair                  +0.173    0.000   +0.022
+post-route sizing, final           +0.173    0.000   +0.022
+=================================  ========  ======  =======
 
 The placement is the second attempt's (the same netlist and scripts give
 the same database). After the tree stage's repair no register ended a path

@@ -55,20 +55,20 @@ ECO power on the workload                  79.62 mW     65.75 mW
 ECO clock network power                    27.97 mW     14.17 mW
 =========================================  ===========  ===========
 
-=======================  ============  ============
-clock cell master        release 1.1   release 1.2
-=======================  ============  ============
-``sg13g2_buf_16``        686           158
-``sg13g2_buf_8``         716           537
-``sg13g2_buf_4``         1,774         679
-``sg13g2_buf_2``         1,275         0
-``sg13g2_buf_1``         4             0
-``sg13g2_dlygate4sd1_1`` 237           0
-``sg13g2_dlygate4sd2_1`` 43            0
-inverters (sizes 1-16)   341           0
-all of the above         5,076         1,374
-clock gates              92            225
-=======================  ============  ============
+========================  ===========  ===========
+clock cell master         release 1.1  release 1.2
+========================  ===========  ===========
+``sg13g2_buf_16``         686          158
+``sg13g2_buf_8``          716          537
+``sg13g2_buf_4``          1,774        679
+``sg13g2_buf_2``          1,275        0
+``sg13g2_buf_1``          4            0
+``sg13g2_dlygate4sd1_1``  237          0
+``sg13g2_dlygate4sd2_1``  43           0
+inverters (sizes 1-16)    341          0
+all of the above          5,076        1,374
+clock gates               92           225
+========================  ===========  ===========
 
 The tree has a quarter of the cells, no delay cell and no size-2 buffer, and
 the register mean arrives about 0.8 ns earlier at slow. The clock network
