@@ -26,7 +26,7 @@
 @@ -808,6 +811,7 @@
      review("finding 6 (host and tags 5 to 7): tag 5 to 7 and host words in traffic, per-port FRAMES and DROPPED_WORDS");
      review("finding 16 (illegal EA): EA=1 in octet 1 and EA=0 in octets 1 to 4 give a miss, no mark and HEADER_ERRORS");
-     review("finding 16 (illegal EA): EA=1 in octet 1 from lane 15 behind two addresses, ports 0, 1 and 3, congested neighbour");
+     review("finding 25 (illegal address from lane 15): EA=1 in octet 1 from lane 15 behind two addresses, ports 0, 1 and 3, congested neighbour");
 +    review("release 1.4 finding 15 (fix is not the production stepping): two-octet DLCI 0 and 1023 miss unmarked on both lookup lanes");
    endtask
  
