@@ -31,7 +31,7 @@
    endtask
  
    task automatic read_register(bit [7:0] address, output int value);
-@@ -1021,6 +1025,171 @@
+@@ -1028,6 +1032,171 @@
      if (circuits[$] == marked) void'(circuits.pop_back());
    endtask
  

@@ -934,17 +934,24 @@ module sorong_pcl_tb;
   // and with an odd type the first three bytes would read as a three-octet
   // Q.922 address. The lookup must still wait for byte 4, also when byte 4
   // is in the next word.
+  //
+  // Each frame follows a miss on the same port, so that a lookup that never
+  // starts leaves the port's miss result on the descriptor instead of a
+  // copy of the right one.
   task automatic cisco_bad_address_cases();
     bit [7:0] addresses[3] = '{8'h0E, 8'h8E, 8'h0F};
     circuit c;
+    circuit absent;
     octets_t f;
 
     do c = fresh_circuit(2, 0, 12'h6C2, 12'h0, 0, 0, 3'd6);
     while (!c.ident[8]);
     install(c);
+    absent = fresh_circuit(2, 0, 12'h0, 12'h0, 0, 0, 3'd0);
     drain(2);
     foreach (addresses[a]) begin
       for (int lane = 12; lane < 16; lane++) begin
+        streams[2].push_frame(circuit_frame(absent, 8, HDR_IPV4, 0, 0));
         streams[2].align(lane);
         f = circuit_frame(c, 16, HDR_IPV4, 0, 0);
         f[0] = addresses[a];
