@@ -1614,12 +1614,7 @@ module sorong_pcl_tb;
     settle();
 
     // marked while the flag is up
-    read_marked_frames(marked_before);
-    send_marked(hot, 12);
-    read_marked_frames(marked_after);
-    if (((marked_after - marked_before) & 16'hFFFF) != 12)
-      model.error($sformatf("%0d of 12 frames marked before qm_clk stopped",
-                            (marked_after - marked_before) & 16'hFFFF));
+    send_all_marked(hot, 12, "before qm_clk stopped", marked_after);
     check_status_ready(1, "before qm_clk stopped");
 
     qm_clock_held = 1;
@@ -1646,11 +1641,17 @@ module sorong_pcl_tb;
     for (int q = 0; q < 4096; q++) if (cong_state[q]) congest(12'(q), 1);
     wait_congestion();
     settle();
+    send_all_marked(hot, 12, "after the resend", marked_after);
+  endtask
+
+  // frames on congested circuits, each of which must be marked
+  task automatic send_all_marked(circuit hot[$], int count, string when, output int marked_after);
+    int marked_before;
     read_marked_frames(marked_before);
-    send_marked(hot, 12);
+    send_marked(hot, count);
     read_marked_frames(marked_after);
-    if (((marked_after - marked_before) & 16'hFFFF) != 12)
-      model.error($sformatf("%0d of 12 frames marked after the resend", (marked_after - marked_before) & 16'hFFFF));
+    if (((marked_after - marked_before) & 16'hFFFF) != count)
+      model.error($sformatf("%0d of %0d frames marked %s", (marked_after - marked_before) & 16'hFFFF, count, when));
   endtask
 
   // bitmap reads meeting writes on one row
