@@ -337,8 +337,11 @@ signoff-base: gds views
 	signoff run $(SIGNOFF_CONFIG) -D variant=base $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k clock-power clock-power-fault || status=1; exit $$status
 
-# The whole runs write their figures to runs/signoff.csv
-SIGNOFF_FLAGS ?= --record -j 8
+# The whole runs write their figures to runs/signoff.csv. Four sign-off runs
+# go side by side in make signoff, so each starts at most four tools at once:
+# with eight each, run release-1.6 ran out of memory in the ECO's (its DRC
+# decks take about 2 GB apiece) and the kernel stopped that run.
+SIGNOFF_FLAGS ?= --record -j 4
 
 # Every revision is judged even when another fails, and the run fails when
 # any does. The base's sign-off, the ECO and the 125 MHz grade go side by

@@ -155,9 +155,8 @@ Mutants and coverage
 --------------------
 
 ``signoff run signoff/sorong_pcl.toml --only mutants,coverage`` judges the
-twelve runs on the RTL of commit "One-hot port select for the header context
-read; merged repeated RTL logic". Both checks need only the sources and run
-in CI.
+twelve runs on the RTL. Both checks need only the sources and run in CI.
+The figures below are run release-1.6's, on the RTL of commit bc23d12.
 
 ===========================  ==========  ========  ==================================
 figure                       bar         result    counted
@@ -165,8 +164,8 @@ figure                       bar         result    counted
 mutants, all modules         26 of 30    30 of 30  3 proved equivalent, 2 set aside
                                                    by rule, all replaced by new draws
 mutants, control logic       14 of 20    19 of 20  survivor 91, equivalent (below)
-line coverage                90%         100%      765 of 765
-branch coverage              90%         99.6%     223 of 224, one unreachable arm
+line coverage                90%         100%      768 of 768
+branch coverage              90%         99.6%     225 of 226, one unreachable arm
 ===========================  ==========  ========  ==================================
 
 The first draw left five survivors in all modules and one in control logic.
@@ -268,7 +267,8 @@ after the cases and checks each increase against its own count (205, 73 and
 
 ``make fix-bench-fault`` builds the patched testbench against the frozen RTL,
 in which link-management frames still hit, and expects ``formats`` to fail.
-It fails with 891 errors, the first descriptor error being
+It fails with 903 errors (CI preflight of commit bc23d12), the first
+descriptor error being
 ``desc0 port 0 queue 2d2 class 2 miss 0, expected frame 245: 0 f00 1 1``.
 
 ``signoff run signoff/sorong_pcl.toml -D variant=fix --only
@@ -308,14 +308,12 @@ the same bench on the grade's RTL at 8.695 ns as well, with sign-off's
 design, bench, mutants and coverage checks, so that both benches are seen
 to pass unchanged on it.
 
-On the grade's RTL of commit 9454055 all twelve runs passed at 8.0 ns, with
-16.0 Gb/s, two lookups a cycle and a latency of 13 cycles in every run, and
-sign-off's mutants (30 of 30, 19 of 20, survivor 91 as above) and coverage
-(lines 100%, branches 99.56%) were judged at 8.0 ns. That RTL already
-cleared ``qm_cong_ready`` as the qm reset asserts, but it did not yet give
-an illegal address octet 4's lookup slot, and these figures have not been
-taken again since. No formal sequential equivalence between the fix's RTL
-and the grade's was run.
+In run release-1.6 (commit bc23d12) all twelve runs passed on the grade's
+RTL at 8.0 ns, with 16.0 Gb/s, two lookups a cycle and a latency of 13
+cycles in every run, and sign-off's mutants (30 of 30, 19 of 20, survivor
+91 as above) and coverage (lines 100%, branches 99.56%) were judged at
+8.0 ns. ``make g125-bench-115`` passed at 8.695 ns. No formal sequential
+equivalence between the fix's RTL and the grade's was run.
 
 Not checked
 -----------

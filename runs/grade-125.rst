@@ -287,3 +287,34 @@ fails sign-off's clock pin slew at typical (two pins at 173.1 ps against
 150 ps) and one SRAM input's transition (README, Status). The drop-in check passed: outline,
 core, 439 pins, their order on every edge, the 12 SRAMs and the grid equal
 the base's.
+
+Release 1.6
+-----------
+
+Run release-1.6 laid the grade out again from the mended RTL of commit
+1639a4a, with the post-route clock trim of commit c21b26a, which split the
+leaf ``clkleaf_core_clk_163_0`` (0.210 ns at slow) and brought the worst
+register clock pin to 120.6 ps at typical (runs/release-1.6.rst). It gave
+SIGNOFF PASS with 29 checks:
+
+=========================================  ===================
+figure                                     grade, release-1.6
+=========================================  ===================
+setup WNS at slow, both modes (sign-off)   +0.087 ns
+hold WNS, slow and fast (sign-off)         +0.019 ns
+standard cells with spares (um2)           730,401
+utilization with spares                    50.71%
+worst register clock pin at typical        120.6 ps
+power on the workload (sign-off)           72.12 mW
+clock network power (make clock-power)     15.82 mW
+clock buffers (make clock-cells)           1,465
+``core_clk`` register skew, slow and fast  0.257, 0.195 ns
+mean register insertion at slow            2.053 ns
+static IR drop (sign-off)                  0.103%
+scan chains                                8 of 817 flops
+=========================================  ===================
+
+Every target of the grade is met. The setup margin is 0.055 ns less than
+in release-1.5e: after global routing the lane 1 bank reads into
+``entry3_q`` stood at -0.124 ns on a long wire from the bank to the read
+register, which the post-route rounds closed by sizing.

@@ -109,3 +109,8 @@ release-1.5d,fix (sign-off PASS; 103 nets rerouted by sign-off's count),0.175,0.
 release-1.5d,final (grade at a05e721; sign-off PASS; scan shift FAIL with spare flops held in reset; 725188 um2 of cells),0.136,0.000,0.005,0,0,2156089
 release-1.5e,final (grade alone at 5951f8e from its placement stage; sign-off FAIL on clock pin slew and one SRAM input at typical; scan shift passed; 723975 um2 of cells; skew 0.198 ns),0.142,0.000,0.015,0,0,2154876
 t-slew,final (release-1.5e's grade from its sizing stage with the slow-load buffer at 2ebc1cf; trial; flow figures; not kept),0.142,0.000,0.015,,0,
+trial-1.6,final (base at 1639a4a; trial; flow figures; 705412 um2 of cells),0.116,0.000,0.012,0,,2136313
+trial-1.6,final (grade at 1639a4a with the clock trim of before; trial; worst register clock pin 162.2 ps at typical),0.086,0.000,0.019,0,,2161096
+t-clock,final (trial-1.6's grade from its routed database with the leaf split of c21b26a; trial; clock pin 120.6 ps at typical),0.087,0.000,0.019,,,
+release-1.6,final (base; sign-off PASS; 705491 um2 of cells),0.120,0.000,0.012,0,0,2136392
+release-1.6,final (grade; sign-off PASS; 730401 um2 of cells; clock pin 120.6 ps at typical),0.087,0.000,0.019,0,0,2161302

@@ -13,151 +13,125 @@ the block's own timing.
 
 ![routed speed grade](runs/grade-125.png)
 
-The picture is the speed grade of run release-1.5e (`make g125-image`): the
+The picture is the speed grade of run release-1.6 (`make g125-image`): the
 table banks in two columns on the flanks with their channels, the bitmaps at
 the south of the centre, and the cell density (red is dense) under the north
 edge, which carries the word streams and descriptors. The east edge has
 `qm_clk` and the congestion bus, the south edge scan. The 115 MHz base is
-runs/routed.png (`make routed-image`, run release-1.5; release-1.5d built the
-same base).
+runs/routed.png (`make routed-image`, run release-1.5; not redrawn for
+release 1.6).
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 adds the speed grade `sorong_pcl_125`: a second implementation
-of the fix revision's function, closed with `core_clk` at 125 MHz (8.0 ns)
-at the production margins, which drops into the same slot of the chip
-(runs/grade-125.rst, doc/plan.rst "The 125 MHz speed grade of release
-1.5"). The 115 MHz revisions `base`, `eco` and `fix` stay, are built by the
-same `make signoff` and keep their sign-off; the base gained setup margin.
+Release 1.6 mends two faults that every revision's RTL carried: an illegal
+Q.922 address that starts in byte lane 15 behind two other addresses lost
+its lookup and left with another frame's result, and `qm_cong_ready` stayed
+high after `qm_rst_n` fell until the next `qm_clk` edge, or at its power-up
+value with `qm_clk` stopped (doc/design_review.rst findings 25 and 24). The
+mends are in rtl/ (commit 1639a4a), the bench has cases that fail without
+them, and every level was laid out again. The hand-off functional SDC now
+has one writer, and the post-route clock trim splits a leaf whose wire
+alone makes its edge, which closes the grade's clock pin slew at typical
+(runs/release-1.6.rst).
 
-Release 1.5 is commit 5951f8e. Its runs (runs/release-1.5.rst), each with
-its status written by the command that started it:
+Release 1.6 is commit bc23d12. Its run, `scripts/release_run.sh
+release-1.6` in a clean clone with an empty build folder:
 
 | run | what ran | result |
 |---|---|---|
-| release-1.5e | the grade alone at 5951f8e, from its placement stage on, in a clean clone given release-1.5d's grade stages 1 to 4 and base database; `make signoff-g125`, then `make dropin dropin-fault` | `make signoff-g125` exit 2: SIGNOFF FAIL, 27 checks passed, failed clocks (two clock pins at 173.1 ps against 150 ps at typical) and electrical (one SRAM input at typical and fast); its own checks and `make g125-bench-115` passed; `make dropin dropin-fault` exit 0 |
-| release-1.5d | `make signoff` of a05e721 from a clean clone and an empty build folder | exit 2: SIGNOFF PASS for base (29 checks), eco (30), fix (30) and sorong_pcl_125 (29), signoff/pending empty, drop-in passed; the grade's own scan shift failed in all 8 chains (spare flops held in reset), fixed in 5951f8e |
-| release-1.5c | `make signoff` of 9454055 | stopped: the grade's hold repair at global route hit RSZ-3009 on a spare flop's scan pin, fixed in a05e721 |
-| release-1.5, 1.5b | `make signoff` of 4a75029; the grade from its sizing stage at 6169a73 | exit 2 (one SRAM input's transition); the grade OPEN on its `qm_reset` bench miss |
+| release-1.6 | `make signoff` of bc23d12 from a clean clone and an empty build folder | exit 2: SIGNOFF PASS for base (29 checks), fix (30) and sorong_pcl_125 (29), every own check and `make dropin` passed; the ECO's sign-off was stopped by the kernel for lack of memory and run again alone, which had passed 22 checks and was still running bench, coverage, mutants, gate-level runs, rtl, IR drop and DRC when this record was written |
+| trial-1.6, t-clock | the base and grade flows of 1639a4a; the grade again from its routed database with the leaf split of c21b26a | flow figures only; the grade's clock pins 162.2 ps at typical before the split, 120.6 ps after |
 
-No single `make signoff` of 5951f8e has run: the release's figures come
-from release-1.5d for base, eco and fix, which 5951f8e builds as before
-(its one change chooses the spare flops' reset net, and takes the base's
-same net; runs/release-1.5.rst, "Release 1.5d"), and from release-1.5e for
-the grade. The grade's `qm_reset` bench miss of release-1.5 is closed by a
-second grade RTL patch, eco/g125_reset.patch, which clears `qm_cong_ready`
-as the qm reset asserts, as the plan says (doc/design_review.rst finding
-24); every register keeps its value at every clock edge.
-
-Release 1.4 is commit 5addb63 and rebuilds with `make signoff` from a clean
-checkout of it (runs/release-1.4.rst). Release 1.3 is commit 8b0d221,
-release 1.2 commit 665e820 and release 1.1 commit dd8c86c; each rebuilds
-the same way (runs/release-1.3.rst, runs/release-1.2.rst,
+Release 1.5 is commit 5951f8e (runs/release-1.5.rst; its grade was not
+signed off). Release 1.4 is commit 5addb63 and rebuilds with `make signoff`
+from a clean checkout of it (runs/release-1.4.rst). Release 1.3 is commit
+8b0d221, release 1.2 commit 665e820 and release 1.1 commit dd8c86c; each
+rebuilds the same way (runs/release-1.3.rst, runs/release-1.2.rst,
 runs/release-1.1.rst). Release 1.0 is described in runs/release-1.0.rst.
-Commit 2ebc1cf, after 5951f8e, adds to the post-route sizing round a buffer
-beside a pin that stays over its transition limit (Status); no whole run of
-it exists. The commits after 2ebc1cf change only README.md, runs/ and doc/.
+eco/g125_reset.patch ran in the grade's build from commit 9454055 to
+6d26d4d; its change is now in rtl/. The commits after bc23d12 change only
+README.md, runs/ and doc/verification.rst, and set four tools for each
+sign-off run of `make signoff` (Makefile).
 
 ## Targets and results
 
-The RTL of base and eco is that of commit 190373f (RTL freeze). The fix's is
-that RTL with eco/fix_rtl.patch, and the grade's that with eco/g125_rtl.patch
-and eco/g125_reset.patch as well, applied by make to copies. The figures of
-base, eco and fix come from run release-1.5d, those of the grade from run
-release-1.5e (runs/release-1.5.rst, runs/grade-125.rst), and
-runs/signoff.csv holds the recorded sign-off figures.
+The RTL of base and eco is that of commit 190373f (RTL freeze) with the
+mends of commit 1639a4a. The fix's is that RTL with eco/fix_rtl.patch, and
+the grade's that with eco/g125_rtl.patch as well, applied by make to
+copies. Every figure comes from run release-1.6 (runs/release-1.6.rst), and
+runs/signoff.csv holds the recorded sign-off figures; its ECO rows are
+still release-1.5d's, because the ECO's sign-off of release-1.6 had not
+finished.
 
 | target | specification | base | eco | fix | sorong_pcl_125 |
 |---|---|---|---|---|---|
 | clock | 115 MHz; grade 125 MHz | 8.695 ns | 8.695 ns | 8.695 ns | 8.0 ns |
 | throughput, lookups, latency | 14.7 Gb/s (grade 15.97), 2 per cycle, 13 cycles fixed | 14.721 Gb/s, 2, 13 in every run | same RTL | patched bench, the same | 16.0 Gb/s, 2, 13 in every run |
 | bench | every run passes | 12 of 12 | same RTL | 12 of 12 (patched bench) | 12 of 12 at 8.0 ns (patched bench), and at 8.695 ns |
-| mutants, coverage | 26 of 30 and 14 of 20, 90% | passed | same RTL | passed | 30 of 30, 19 of 20, lines 100%, branches 99.56% |
-| setup, slow, both modes | 0 ns WNS | +0.122 ns | +0.175 ns | +0.175 ns | +0.142 ns |
-| hold, slow and fast, both modes | 0 ns WNS (base 40 ps, others 60 ps uncertainty) | +0.020 ns | +0.011 ns | +0.011 ns | +0.015 ns |
-| transition, capacitance, fanout, port buffers | 1.5 ns (others 1.0), SRAM inputs 0.595 ns at slow, 0.476 typical, 0.38 fast; Liberty, 8; every switching port | 0 over | 0 over | 0 over | FAIL: 1 SRAM input, 0.485 ns at typical, 0.405 ns at fast (fixed in 2ebc1cf, not signed off) |
-| spare cells | 1 to 2% of the standard-cell area | 740 cells, 51 clusters, 8,128.5 um2, 1.15% | unchanged (`make spares-frozen`) | 44 used | 754 cells, 52 clusters, 8,255.5 um2, 1.14% |
-| standard cells | base: others at most 708,000 um2; grade: at most 742,686 um2 with spares | 699,526 um2 without spares | | | 723,975 um2 with spares |
-| utilization with spares | 49 to 51% (make utilization) | 50.18% | frozen outline | frozen outline | 50.56% |
+| mutants, coverage | 26 of 30 and 14 of 20, 90% | 30 of 30, 19 of 20, lines 100%, branches 99.56% | same RTL | 30 of 30, 19 of 20, lines 100%, branches 99.56% | 30 of 30, 19 of 20, lines 100%, branches 99.56% |
+| setup, slow, both modes | 0 ns WNS | +0.120 ns | +0.157 ns (flow; sign-off slack passed) | +0.157 ns | +0.087 ns |
+| hold, slow and fast, both modes | 0 ns WNS (base 40 ps, others 60 ps uncertainty) | +0.012 ns | +0.012 ns (flow; sign-off slack passed) | +0.016 ns | +0.019 ns |
+| transition, capacitance, fanout, port buffers | 1.5 ns (others 1.0), SRAM inputs 0.595 ns at slow, 0.476 typical, 0.38 fast; Liberty, 8; every switching port | 0 over | 0 over | 0 over | 0 over |
+| spare cells | 1 to 2% of the standard-cell area | 52 clusters, 8,255.5 um2, 1.17% | unchanged (`make spares-frozen`) | taken from the ECO's | 52 clusters, 8,255.5 um2, 1.13% |
+| standard cells with spares | base: others at most 708,000 um2; grade: at most 742,686 um2 | 705,491 um2 | 711,123 um2 | no cell changed | 730,401 um2 |
+| utilization with spares | 49 to 51% (make utilization) | 50.13% | frozen outline | frozen outline | 50.71% |
 | outline, pins, SRAMs, grid | release 1.4's | 2,646.72 x 1,659.42 um; unchanged | frozen | frozen | the same (`make dropin`) |
-| clock cells | at most 1,500 buffers, no delay cell, none under size 4, fanout 8 | 1,428 | same tree | same tree | 1,443 |
-| clock pin slew | 150 ps at typical (sign-off) | met | met | met | FAIL: 2 pins at 173.1 ps |
-| core_clk register skew | 0.30 ns at slow and at fast | 0.214, 0.145 ns | 0.218, 0.148 ns | same tree | 0.198, 0.184 ns |
-| mean register insertion delay | 2.5 ns at slow | 2.070 ns | 2.071 ns | same tree | 2.060 ns |
-| clock network power | base 16 mW, grade 17.4 mW | 14.14 mW | 14.16 mW | | 16.04 mW |
-| power | base under 69 mW, grade under 75 mW | 65.38 mW | 65.47 mW | 65.50 mW | 71.89 mW |
-| scan | 8 balanced chains, spare flops in them | 822 or 823 flops, shift simulated | shift simulated | shift simulated | 810 or 811 flops, shift simulated |
-| ECO size | 4% of cells, hold buffers under 10% | | 1.49% touched, 5 hold buffers | | |
+| clock cells | at most 1,500 buffers, no delay cell, none under size 4, fanout 8 | 1,419 | same tree | same tree | 1,465 |
+| clock pin slew | 150 ps at typical (sign-off) | 117.7 ps | same tree | same tree | 120.6 ps |
+| core_clk register skew | 0.30 ns at slow and at fast | 0.203, 0.143 ns | same tree | same tree | 0.257, 0.195 ns |
+| mean register insertion delay | 2.5 ns at slow | 2.098 ns | same tree | same tree | 2.053 ns |
+| clock network power | base 16 mW, grade 17.4 mW | 14.09 mW | 14.11 mW (from the stopped run's power check) | | 15.82 mW |
+| power | base under 69 mW, grade under 75 mW | 65.19 mW | 65.31 mW (from the stopped run's power check) | 65.34 mW | 72.12 mW |
+| scan | 8 balanced chains, spare flops in them | 818 or 819 flops, shift simulated | shift simulated | shift simulated | 817 flops, shift simulated |
+| ECO size | 4% of cells, hold buffers under 10% | | 1.55% touched, 16 hold buffers | | |
 | fix | no cell added, removed, moved or resized | | | 0 of each; 103 nets rerouted | |
-| static IR drop | 3% per rail | 0.044% | 0.046% | 0.046% | 0.052% |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean |
+| static IR drop | 3% per rail | 0.070% | not judged yet | 0.070% | 0.103% |
+| DRC, LVS, antennas, routing | clean | clean | LVS, antennas and routing clean; DRC not finished | clean | clean |
 
 ## Status
 
-The speed grade is not signed off at the release commit. Release-1.5d
-signed off a grade layout of a05e721 (SIGNOFF PASS, 29 checks: setup
-+0.136 ns, hold +0.005 ns), but that layout's spare flops were held in
-reset and its scan shift failed; release-1.5e's layout of 5951f8e shifts
-through all eight chains and fails two sign-off checks (Open and weak
-points, below). The 115 MHz revisions `base`, `eco` and `fix` are signed off
-(release-1.5d) and signoff/pending is empty.
+Run release-1.6 gave SIGNOFF PASS for `base` (29 checks) and for the
+speed grade `sorong_pcl_125` (29 checks), and every own check of theirs
+passed. So did the fix revision `fix` (30 checks), made from the ECO's
+database, and `make dropin` with its fault run. The ECO is not signed off
+by this run: the kernel stopped its sign-off for lack of memory, and run
+again alone on the same databases it had passed 22 checks (lock, design,
+size, structure, placement, crossings, equiv, antenna, frozen, grid,
+routing, lvs, parasitics, electrical, slack, corners, exceptions,
+constrained, clocks, sdc, macros, power) when this record was written,
+with bench, coverage, mutants, the gate-level runs, rtl, IR drop and DRC
+still running (runs/release-1.6.rst). Its own checks (`make eco-frozen`,
+`make spares-frozen`, the scan shift and the reset simulations) passed.
+signoff/pending is empty.
 
-Closed in release 1.5:
+Closed in release 1.6:
 
-- The grade's function at 8.0 ns: every run of the patched bench passes on
-  its RTL, with mutants 30 of 30 and 19 of 20 and coverage 100% of lines
-  and 99.56% of branches, after eco/g125_reset.patch made `qm_cong_ready`
-  fall as the qm reset asserts (doc/design_review.rst finding 24). Its
-  gate-level runs passed in release-1.5d and release-1.5e.
-- Timing at 8.0 ns at the production margins, in four layouts: setup
-  +0.173 ns (release-1.5), +0.136 ns (release-1.5d), +0.142 ns
-  (release-1.5e) at slow; hold +0.015 ns in release-1.5e. It took three
-  attempts, each recorded with its cause, fix and figures in
-  runs/grade-125.rst: the base flow at 8.0 ns left the header error events
-  at -0.41 ns; registering them ahead of their count (eco/g125_rtl.patch,
-  the same function cycle for cycle) brought that family to +0.013 ns at
-  global route; repair margins of 0.4 and 0.25 ns before routing and the
-  banks' clock one buffer earlier gave +0.173 ns routed.
-- The grade's area, spares, utilization, clock buffers, skew, insertion,
-  clock and block power, scan, IR drop and drop-in place meet their targets
-  in release-1.5e (table above).
-- The SRAM clock lead is set from Liberty's access time at the bank pins'
-  edge and load (doc/plan.rst); in release-1.5e the banks lead their read
-  registers by 0.17 to 0.34 ns, the reads have 0.14 to 0.37 ns of slack and
-  the address, data and enable paths that pay for it at least 2.21 ns
-  (runs/grade-125.rst).
-- The base's setup margin went from +0.008 to +0.122 ns (Review of release
-  1.4, a), and `base`, `eco` and `fix` pass.
+- An illegal Q.922 address from byte lane 15 behind two other addresses is
+  a miss with the port's defaults, in every revision (finding 25).
+- `qm_cong_ready` is 0 from the moment `qm_rst_n` falls, also with
+  `qm_clk` stopped, in every revision (finding 24).
+- The grade's clock pins are within 150 ps at typical (120.6 ps), so the
+  grade is signed off at the release commit.
 
 Open and weak points:
 
-- Release-1.5e's grade fails two checks of sign-off, both at the typical
-  corner, which the flow does not load:
-  - electrical: `u_lane1.u_bank2.u_sram/A_DIN[27]` at 0.485 ns against
-    0.476 ns at typical (0.405 against 0.38 at fast), driven over 0.2 mm by
-    a size-16 buffer beside its driver. Commit 2ebc1cf adds a buffer beside
-    such a pin in the post-route sizing round; on a copy of release-1.5e's
-    grade rebuilt from that round the pin read 0.031 ns at typical, with
-    timing unchanged. No sign-off of that layout has run.
-  - clocks: two register clock pins at 173.1 ps against the 150 ps limit
-    at typical (`u_lane0.entry0_q[5]` and one more, on leaf
-    `clkleaf_core_clk_170_0`, a size-16 buffer whose net reaches them
-    through 0.09 ns of wire; 0.222 ns at slow, where the flow's clock-edge
-    repair works to 0.2 ns and cannot size the buffer further). Not fixed:
-    the leaf needs splitting or its registers moving nearer.
-- No single clean `make signoff` of the release commit exits 0: release-1.5d
-  (of a05e721) exited 2 on the grade's scan shift, and release-1.5e built
-  the grade alone from its placement stage. The base, the ECO and the fix of
-  release-1.5d stand for 5951f8e and 2ebc1cf by argument: the spares rule
-  takes the base's same reset net (checked on release-1.5d's database), and
-  the added buffering acts only on a pin still over its limit, which the
-  base does not have.
-- The grade's hold margin is thin: +0.005 ns at fast in release-1.5d, and
-  the flow's final report read +0.015 ns in release-1.5e.
-- The grade's RTL differs from the fix's by two patches. Every register
+- Run release-1.6 was not one clean pass: the kernel stopped the ECO's
+  sign-off for lack of memory while four sign-off runs went side by side
+  with up to eight tools each, so `make signoff` exited 2. The ECO's
+  sign-off was run again alone on the same databases in the same build
+  folder (runs/release-1.6.rst). The head limits each sign-off run to four
+  tools at once (Makefile, `SIGNOFF_FLAGS`); no whole run of that setting
+  exists.
+- The hold margins are thin: +0.012 ns at fast in the base (40 ps
+  uncertainty) and in the ECO's flow report, +0.016 ns in the fix and
+  +0.019 ns in the grade (60 ps).
+- The grade's RTL differs from the fix's by one patch. Every register
   takes the same value at every clock edge, which the patched bench shows
   at 8.695 ns and at 8.0 ns; no sequential equivalence proof between the
   two RTLs was run.
+- The bench's power-up case with `qm_clk` held still fails on the RTL
+  before the mend only from a start of all ones, which sign-off's
+  gate-level runs use; the RTL runs start from zeros.
 - The fix stage closes antennas by routing alone; its path for a violation
   is not exercised by any run. 46 of the ECO's first-round slow-edge nets
   still trace to the tree stage's area recovery (runs/eco.rst).
@@ -180,8 +154,10 @@ the chip.
 
 RTL freeze is declared at commit 190373f (doc/plan.rst, RTL freeze). After
 freeze an RTL change needs a reason from a report, a review or a failing test,
-written in its commit; the fix's change and the grade's two changes stand
-as patches in eco/ and leave rtl/ as it is.
+written in its commit. Commit 1639a4a changed rtl/ itself for two faults of
+every revision (doc/design_review.rst findings 24 and 25), and every revision
+was laid out again from it. The fix's change and the grade's timing change
+stand as patches in eco/.
 
 ## Review of release 1.4
 
@@ -235,8 +211,8 @@ drop-in check, `make g125-bench-115` (its RTL under the bench at 8.695 ns)
 and every check of its whole sign-off but lock, design, bench and the early
 constraint checks, its mutants and coverage among them; `make signoff` runs
 them.
-It took 19 minutes (1,124 s) on a clean clone of commit 5951f8e, with
-an empty HOME, beside the release-1.5e run.
+It took 45 minutes (2,720 s) on a clean clone of commit bc23d12, with
+an empty HOME, beside the release-1.6 run, which held most of the cores.
 
 | target | what it makes |
 |---|---|
@@ -254,7 +230,7 @@ an empty HOME, beside the release-1.5e run.
 | `make fix-report`, `make fix-image` | the fix's record (build/fix/reports/fix_record.txt) and runs/fix.png |
 | `make size` | the base's second post-route repair, by sizing on re-extracted parasitics (build/flow/9_size.odb) |
 | `make sram-lead` | a report: each SRAM port's clock lead, its worst read path and the worst path into its inputs at slow, on the final parasitics (build/flow/reports/sram_lead.tsv) |
-| `make g125-sources` | the speed grade's sources in build/g125/src: the fix's patched copies with eco/g125_rtl.patch and eco/g125_reset.patch |
+| `make g125-sources` | the speed grade's sources in build/g125/src: the fix's patched copies with eco/g125_rtl.patch |
 | `make g125-STAGE` | any stage, view or check of the base flow for the speed grade, in build/g125 with its period, constraints and settings: `g125-place`, `g125-final`, `g125-gds`, `g125-views`, `g125-utilization`, `g125-clock-report` (with `CLOCK_SDC_PREFIX=g125_`), `g125-sram-lead` |
 | `make g125-own-checks`, `make g125-bench-115` | the grade's own checks with their fault runs and its area breakdown; its RTL under the patched bench at 8.695 ns (the fix's clock) with sign-off's mutants and coverage |
 | `make dropin`, `make dropin-fault` | the grade's final database against the base's: outline, core, pins, pin order, SRAM places and grid; the fault run moves a pin and an SRAM |
@@ -271,7 +247,7 @@ an empty HOME, beside the release-1.5e run.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | testbench and reference model |
 | constraints/ | SDC for `func` and `shift`, the ECO's and the speed grade's |
-| eco/ | the fix revision's patches of the RTL and bench, the speed grade's two RTL patches, and their design files |
+| eco/ | the fix revision's patches of the RTL and bench, the speed grade's RTL patch, and their design files; eco/g125_reset.patch is not used by the build (below) |
 | flow/ | one script per stage, the spares, the ECO, the fix, CI checks |
 | scripts/ | floorplan check, the project's own sign-off scripts, the integration tables and the IR feed points |
 | signoff/ | sign-off configurations (sorong_pcl with variants base, eco and fix; sorong_pcl_125), what they share (block.toml), locked limits, pending list |
@@ -291,20 +267,14 @@ an empty HOME, beside the release-1.5e run.
 - The clock tree copies clock gates into local parts, so 92 gates of the RTL
   become 224 cells in the layout; the copies share their gate's enable and
   test enable, and sign-off's equivalence check proves the result.
-- In the 115 MHz revisions `qm_cong_ready` is a register that the
-  synchronized qm reset clears at the next `qm_clk` edge, so it stays 1 for
-  up to one `qm_clk` cycle after `qm_rst_n` falls, where the plan says it is
-  0 while the reset is low, and an update offered at that edge is taken by
-  the handshake and lost; the resend after the reset restores it. Their RTL
-  is frozen, so they keep it. The patched bench's `qm_reset` run shows it
-  at 8.0 ns only; the speed grade clears the flag as the reset asserts
-  (eco/g125_reset.patch, doc/design_review.rst finding 24).
-- The speed grade's RTL carries two patches that the 115 MHz revisions do
+- The speed grade's RTL carries one patch that the 115 MHz revisions do
   not: eco/g125_rtl.patch registers the header error events ahead of their
-  count and port select, and eco/g125_reset.patch clears `qm_cong_ready`
-  with the reset. Every register takes the same value at every clock edge
-  as in the fix's RTL, which the patched bench shows at 8.695 ns and at
+  count and port select. Every register takes the same value at every clock
+  edge as in the fix's RTL, which the patched bench shows at 8.695 ns and at
   8.0 ns; no formal sequential equivalence between the two RTLs was run.
+- eco/g125_reset.patch stays in the tree but is not applied: its change
+  (`qm_cong_ready` cleared as the qm reset asserts) is in rtl/ since commit
+  1639a4a. It ran in the grade's build up to commit 6d26d4d.
 - repair_design stops (RSZ-3006), and repair_timing -hold stops (RSZ-3009
   after RSZ-3015), when it would buffer a group of loads that holds a
   do-not-touch spare flop's pin; the flow then repairs again with the spare
