@@ -56,10 +56,9 @@ budgets in nanoseconds and function are the fix revision's. Only
 
 The pins, the outline and the SRAM placement did not move in release 1.4,
 and they are the same in all three revisions and the speed grade, so the
-tables below hold for each. ``make integration-tables`` wrote them from the base of run
-release-1.4, and they equal, line for line, those that it wrote from the
-base of run release-1.3; only the tables' first comment line, which named
-that run, changed.
+tables below hold for each. ``make integration-tables`` wrote them, and
+written again from the base of run release-1.6b they equal the files in
+the tree byte for byte.
 
 The base views are written to build/flow/views by ``make views``, the
 ECO's views, with the same names, to build/eco/views by ``make eco-views``,
@@ -203,17 +202,17 @@ size-4 buffer where it has none), a branch buffer and a leaf buffer of at most
 eight registers, with no delay cells, and the SRAM clock pins are one leaf
 stage ahead of the registers. A branch that stays early with every cell at
 size 4 gets one more branch buffer (``clkdeep_*``). In the routed base of
-release-1.4 the ``core_clk`` registers are reached 1.951 to 2.165 ns after
-the pin at slow (2.070 ns mean) and 0.821 to 0.966 ns at fast (0.897 ns
-mean), and the SRAM clock pins 0.24 to 0.52 ns before their clock's mean at
-slow and 0.08 to 0.22 ns before it at fast. The ``qm_clk`` registers are
-reached 1.042 to 1.061 ns after the pin at slow and 0.464 to 0.472 ns at
+release-1.6b the ``core_clk`` registers are reached 1.992 to 2.195 ns after
+the pin at slow (2.098 ns mean) and 0.836 to 0.979 ns at fast (0.909 ns
+mean), and the SRAM clock pins 0.24 to 0.49 ns before their clock's mean at
+slow and 0.04 to 0.20 ns before it at fast. The ``qm_clk`` registers are
+reached 1.060 to 1.079 ns after the pin at slow and 0.473 to 0.479 ns at
 fast (``make clock-report``). Sign-off's mean arrival, which the port
-budgets count from, is 1.972 ns at slow, 1.256 ns at typical and 0.854 ns at
-fast for ``core_clk``, and 1.001 ns, 0.646 ns and 0.446 ns for ``qm_clk``
-(sign-off report of release-1.4). The ECO and the fix keep the clock tree,
-and the ECO's arrivals in ``make clock-report`` are within 0.004 ns of the
-base's (release-1.4).
+budgets count from, is 1.999 ns at slow, 1.274 ns at typical and 0.866 ns at
+fast for ``core_clk``, and 1.018 ns, 0.657 ns and 0.453 ns for ``qm_clk``
+(sign-off report of release-1.6b). The ECO and the fix keep the clock tree,
+and the ECO's arrivals in ``make clock-report`` are within 0.006 ns of the
+base's (release-1.6b).
 
 Each clock pin meets one ``sg13g2_buf_16``. Port buffers start at size 2
 and repair sizes them (release-1.4): every output is driven by a
@@ -370,8 +369,8 @@ denser straps over the SRAMs, and vertical TopMetal1 stripes, and those
 TopMetal1 stripes are the block's supply pins (the Supply pins table above).
 TopMetal2 belongs to the chip, and the block has no shapes on it. The chip's
 TopMetal2 straps feed the block where they cross the stripes. On the
-testbench workload the base of release-1.4 draws 65.4 mW at the typical
-corner, of which 14.1 mW is in the clock buffers and clock gates (sign-off's
+testbench workload the base of release-1.6b draws 65.19 mW at the typical
+corner, of which 14.09 mW is in the clock buffers and clock gates (sign-off's
 power report and ``make clock-power``).
 
 IR drop feed assumption
@@ -383,8 +382,8 @@ alternating 100 um apart, so each rail repeats every 200 um, centred on the
 block, with ``VSS`` lowest, and a via array at every crossing of a strap with
 a TopMetal1 stripe of its net. Sign-off holds the supply at those 416
 (``VDD``) and 416 (``VSS``) crossings. With that feed the block's worst static
-drop in the base of release-1.4 is 0.038% (0.452 mV) on ``VDD`` and 0.044%
-(0.528 mV) on ``VSS``. The chip's straps must cross the block at that pitch or
+drop in the base of release-1.6b is 0.070% (0.837 mV) on ``VDD`` and 0.042%
+(0.506 mV) on ``VSS``. The chip's straps must cross the block at that pitch or
 closer. The block uses under 0.1% of the 3% on either rail, and the rest is the
 chip's, for its straps, the vias down to the crossings, bumps and package,
 whose drop adds to the block's. The table of feed points is written by

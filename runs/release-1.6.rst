@@ -4,8 +4,11 @@ Release 1.6 build
 Release 1.6 mends two faults that every revision's RTL carried, gives the
 hand-off functional SDC one writer, and closes the speed grade's clock pin
 edges at the typical corner. Every level was laid out again from the mended
-RTL and signed off by one ``make signoff`` (run release-1.6, below). A
-trial build of the mended RTL came first.
+RTL. Run release-1.6 (``make signoff`` of commit bc23d12) signed off
+every level but the ECO, whose sign-off the kernel stopped for lack of
+memory; run release-1.6b (``make signoff`` of the release commit 23b51b0,
+which starts four tools a sign-off run) signed off all four and exited 0.
+A trial build of the mended RTL came first.
 
 The two RTL faults
 ------------------
@@ -142,9 +145,9 @@ machine ran out of memory and the kernel stopped it:
 Its tools that were still running were stopped by hand, and the ECO's
 sign-off was started again alone in the same clone, on the same databases,
 with four tools at once (``signoff run signoff/sorong_pcl.toml -D
-variant=eco --record -j 4``). The head of the branch sets four tools for
-every sign-off run of ``make signoff``; no whole run with that setting
-exists.
+variant=eco --record -j 4``), which was stopped unfinished. Commit
+23b51b0 sets four tools for every sign-off run of ``make signoff``; run
+release-1.6b, below, is a whole run with that setting.
 
 The verdicts of the run:
 
@@ -186,3 +189,76 @@ with the split leaf of trial t-clock: base setup +0.120 ns and hold
 final reports. The ECO touched 570 cells (1.55%) and added 16 hold buffers
 (261.3 um2), and the fix rerouted 103 nets with no cell added, removed,
 moved or resized.
+
+Run release-1.6b
+----------------
+
+``release-1.6b`` is ``make signoff`` in a clean clone of commit 23b51b0
+(the RTL, bench and flow of bc23d12, with ``SIGNOFF_FLAGS`` set to
+``--record -j 4``) with an empty build folder, started by
+``scripts/release_run.sh release-1.6b``:
+
+.. code-block:: text
+
+   run release-1.6b
+   commit 23b51b02dfde9a704f67aa2f2ce01a5cbb918c62
+   tracked files changed from the commit: 0
+   start 2026-12-25T16:24:31Z
+   end 2026-12-25T19:32:24Z
+   exit 0
+
+The verdicts, from build/release-1.6b.log:
+
+.. code-block:: text
+
+   SIGNOFF PASS sorong_pcl-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS sorong_pcl-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS sorong_pcl_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS sorong_pcl-fix: 30 passed; not applicable: rebuilt, levels, faults, record
+   dropin: passed
+   dropin-fault: the check failed on the moved pin and on the moved SRAM, as it must
+
+Every own check passed, and each fault run failed as it must (among them
+``clock-power-fault``, ``eco-frozen`` on a moved SRAM, ``scan-shift`` with
+6 of 24 chain shifts bad, ``reset-sim`` with 2 outputs unknown, and
+``sram-pin-reset`` with one flop of 753 reset). ``make g125-bench-115``
+passed its design, bench, mutants and coverage checks at 8.695 ns (its
+verdict reads PARTIAL, since it runs only those four).
+
+The flow is deterministic at its fixed thread count: base, fix and grade
+came out with run release-1.6's sign-off figures to the last digit, and the
+ECO's flow report again read 570 cells touched (1.55%) and 16 hold buffers.
+
+===================================  ============  ============  ============  ============
+figure (sign-off)                    base          eco           fix           grade
+===================================  ============  ============  ============  ============
+setup WNS at slow, both modes        +0.120 ns     +0.157 ns     +0.157 ns     +0.087 ns
+hold WNS, slow and fast              +0.012 ns     +0.016 ns     +0.016 ns     +0.019 ns
+worst register clock pin at typical  117.7 ps      119.1 ps      119.1 ps      120.6 ps
+power on the workload                65.19 mW      65.31 mW      65.34 mW      72.12 mW
+clock network power (own check)      14.09 mW      14.11 mW                    15.82 mW
+static IR drop, worst rail           0.070%        0.070%        0.070%        0.103%
+standard cells with spares (um2)     705,491       711,123       711,123       730,401
+mutants, all and control             30/30, 19/20  30/30, 19/20  30/30, 19/20  30/30, 19/20
+line coverage                        768 of 768    768 of 768    768 of 768    777 of 777
+branch coverage                      225 of 226    225 of 226    225 of 226    225 of 226
+===================================  ============  ============  ============  ============
+
+Sign-off's frozen check counted the ECO's changes as 178 cells added, 0
+removed, 358 resized and 166 moved with 1,398 nets rerouted, which it
+records as 1.91% of cells (``eco_touched_pct``, limit 4%); the own check
+``make eco-frozen`` counts each cell once, 570 (1.55%), and its 212 added
+cells include 34 antenna diodes. For the fix, sign-off counted no cell
+added, removed, resized or moved and 107 nets rerouted; the fix's own
+record reads 103.
+
+Memory was sampled with ``free`` once a minute through the run and every
+15 s for ten minutes round the peak. The four sign-off runs' DRC decks
+(about 2.5 GB apiece for the largest) and the sign-off processes (4 to 6 GB
+each) went side by side at about 18:50; the least available memory read
+was 1,000 MB (47,326 MB used of 48,327 MB, at 18:53:47 UTC). No process
+was stopped by the kernel.
+
+runs/routed.png was redrawn from this run's base (``make routed-image``).
+``make g125-image`` on this run's grade wrote a runs/grade-125.png
+identical, byte for byte, to release-1.6's.

@@ -20,22 +20,22 @@ sorong_pcl-base,wire_length_um,3.30898e+06
 sorong_pcl-eco,bench_gbps,14.721
 sorong_pcl-eco,bench_latency_cycles,13
 sorong_pcl-eco,bench_peak_lookups,2
-sorong_pcl-eco,cell_area_um2,712938
+sorong_pcl-eco,cell_area_um2,711123
 sorong_pcl-eco,core_area_um2,4.26193e+06
 sorong_pcl-eco,die_area_um2,4.39202e+06
-sorong_pcl-eco,eco_touched_pct,1.85306
+sorong_pcl-eco,eco_touched_pct,1.90906
 sorong_pcl-eco,excepted_endpoints,19
 sorong_pcl-eco,exceptions,11
-sorong_pcl-eco,hold_slack_ns,0.010706
+sorong_pcl-eco,hold_slack_ns,0.016275
 sorong_pcl-eco,latency_spread_cycles,0
 sorong_pcl-eco,max_delays_ns,8
 sorong_pcl-eco,outline_aspect,1.59497
 sorong_pcl-eco,period_ns,8.695
-sorong_pcl-eco,power_mw,65.4667
-sorong_pcl-eco,setup_slack_ns,0.174977
-sorong_pcl-eco,synth_cells,27068
-sorong_pcl-eco,timed_endpoints,36294
-sorong_pcl-eco,wire_length_um,3.32508e+06
+sorong_pcl-eco,power_mw,65.31
+sorong_pcl-eco,setup_slack_ns,0.157421
+sorong_pcl-eco,synth_cells,26949
+sorong_pcl-eco,timed_endpoints,36153
+sorong_pcl-eco,wire_length_um,3.31044e+06
 sorong_pcl-fix,bench_gbps,14.721
 sorong_pcl-fix,bench_latency_cycles,13
 sorong_pcl-fix,bench_peak_lookups,2

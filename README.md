@@ -13,13 +13,12 @@ the block's own timing.
 
 ![routed speed grade](runs/grade-125.png)
 
-The picture is the speed grade of run release-1.6 (`make g125-image`): the
+The picture is the speed grade of run release-1.6b (`make g125-image`): the
 table banks in two columns on the flanks with their channels, the bitmaps at
 the south of the centre, and the cell density (red is dense) under the north
 edge, which carries the word streams and descriptors. The east edge has
 `qm_clk` and the congestion bus, the south edge scan. The 115 MHz base is
-runs/routed.png (`make routed-image`, run release-1.5; not redrawn for
-release 1.6).
+runs/routed.png (`make routed-image`, run release-1.6b).
 
 ## Release 1.6
 
@@ -34,12 +33,15 @@ has one writer, and the post-route clock trim splits a leaf whose wire
 alone makes its edge, which closes the grade's clock pin slew at typical
 (runs/release-1.6.rst).
 
-Release 1.6 is commit bc23d12. Its run, `scripts/release_run.sh
-release-1.6` in a clean clone with an empty build folder:
+Release 1.6 is commit 23b51b0: the RTL, bench and flow of bc23d12, with
+four tools at once for each sign-off run of `make signoff`. Its run,
+`scripts/release_run.sh release-1.6b` in a clean clone with an empty build
+folder, and the runs before it:
 
 | run | what ran | result |
 |---|---|---|
-| release-1.6 | `make signoff` of bc23d12 from a clean clone and an empty build folder | exit 2: SIGNOFF PASS for base (29 checks), fix (30) and sorong_pcl_125 (29), every own check and `make dropin` passed; the ECO's sign-off was stopped by the kernel for lack of memory and run again alone, which had passed 22 checks and was still running bench, coverage, mutants, gate-level runs, rtl, IR drop and DRC when this record was written |
+| release-1.6b | `make signoff` of 23b51b0 from a clean clone and an empty build folder | exit 0 in 3 h 08 min: SIGNOFF PASS for base (29 checks), eco (30), fix (30) and sorong_pcl_125 (29); every own check with its fault run, `make g125-bench-115`, `make dropin` and `make dropin-fault` passed |
+| release-1.6 | `make signoff` of bc23d12 from a clean clone and an empty build folder | exit 2: SIGNOFF PASS for base (29 checks), fix (30) and sorong_pcl_125 (29), every own check and `make dropin` passed; the ECO's sign-off (eight tools at once in each of the four sign-off runs) was stopped by the kernel for lack of memory |
 | trial-1.6, t-clock | the base and grade flows of 1639a4a; the grade again from its routed database with the leaf split of c21b26a | flow figures only; the grade's clock pins 162.2 ps at typical before the split, 120.6 ps after |
 
 Release 1.5 is commit 5951f8e (runs/release-1.5.rst; its grade was not
@@ -49,19 +51,17 @@ from a clean checkout of it (runs/release-1.4.rst). Release 1.3 is commit
 rebuilds the same way (runs/release-1.3.rst, runs/release-1.2.rst,
 runs/release-1.1.rst). Release 1.0 is described in runs/release-1.0.rst.
 eco/g125_reset.patch ran in the grade's build from commit 9454055 to
-6d26d4d; its change is now in rtl/. The commits after bc23d12 change only
-README.md, runs/ and doc/verification.rst, and set four tools for each
-sign-off run of `make signoff` (Makefile).
+6d26d4d; its change is now in rtl/. The commits after 23b51b0 change only
+README.md, runs/ and doc/verification.rst.
 
 ## Targets and results
 
 The RTL of base and eco is that of commit 190373f (RTL freeze) with the
 mends of commit 1639a4a. The fix's is that RTL with eco/fix_rtl.patch, and
 the grade's that with eco/g125_rtl.patch as well, applied by make to
-copies. Every figure comes from run release-1.6 (runs/release-1.6.rst), and
-runs/signoff.csv holds the recorded sign-off figures; its ECO rows are
-still release-1.5d's, because the ECO's sign-off of release-1.6 had not
-finished.
+copies. Every figure comes from run release-1.6b (runs/release-1.6.rst),
+whose base, fix and grade figures equal run release-1.6's, and
+runs/signoff.csv holds its recorded sign-off figures.
 
 | target | specification | base | eco | fix | sorong_pcl_125 |
 |---|---|---|---|---|---|
@@ -69,40 +69,34 @@ finished.
 | throughput, lookups, latency | 14.7 Gb/s (grade 15.97), 2 per cycle, 13 cycles fixed | 14.721 Gb/s, 2, 13 in every run | same RTL | patched bench, the same | 16.0 Gb/s, 2, 13 in every run |
 | bench | every run passes | 12 of 12 | same RTL | 12 of 12 (patched bench) | 12 of 12 at 8.0 ns (patched bench), and at 8.695 ns |
 | mutants, coverage | 26 of 30 and 14 of 20, 90% | 30 of 30, 19 of 20, lines 100%, branches 99.56% | same RTL | 30 of 30, 19 of 20, lines 100%, branches 99.56% | 30 of 30, 19 of 20, lines 100%, branches 99.56% |
-| setup, slow, both modes | 0 ns WNS | +0.120 ns | +0.157 ns (flow; sign-off slack passed) | +0.157 ns | +0.087 ns |
-| hold, slow and fast, both modes | 0 ns WNS (base 40 ps, others 60 ps uncertainty) | +0.012 ns | +0.012 ns (flow; sign-off slack passed) | +0.016 ns | +0.019 ns |
+| setup, slow, both modes | 0 ns WNS | +0.120 ns | +0.157 ns | +0.157 ns | +0.087 ns |
+| hold, slow and fast, both modes | 0 ns WNS (base 40 ps, others 60 ps uncertainty) | +0.012 ns | +0.016 ns | +0.016 ns | +0.019 ns |
 | transition, capacitance, fanout, port buffers | 1.5 ns (others 1.0), SRAM inputs 0.595 ns at slow, 0.476 typical, 0.38 fast; Liberty, 8; every switching port | 0 over | 0 over | 0 over | 0 over |
 | spare cells | 1 to 2% of the standard-cell area | 52 clusters, 8,255.5 um2, 1.17% | unchanged (`make spares-frozen`) | taken from the ECO's | 52 clusters, 8,255.5 um2, 1.13% |
 | standard cells with spares | base: others at most 708,000 um2; grade: at most 742,686 um2 | 705,491 um2 | 711,123 um2 | no cell changed | 730,401 um2 |
 | utilization with spares | 49 to 51% (make utilization) | 50.13% | frozen outline | frozen outline | 50.71% |
 | outline, pins, SRAMs, grid | release 1.4's | 2,646.72 x 1,659.42 um; unchanged | frozen | frozen | the same (`make dropin`) |
 | clock cells | at most 1,500 buffers, no delay cell, none under size 4, fanout 8 | 1,419 | same tree | same tree | 1,465 |
-| clock pin slew | 150 ps at typical (sign-off) | 117.7 ps | same tree | same tree | 120.6 ps |
+| clock pin slew | 150 ps at typical (sign-off) | 117.7 ps | 119.1 ps | 119.1 ps | 120.6 ps |
 | core_clk register skew | 0.30 ns at slow and at fast | 0.203, 0.143 ns | same tree | same tree | 0.257, 0.195 ns |
 | mean register insertion delay | 2.5 ns at slow | 2.098 ns | same tree | same tree | 2.053 ns |
-| clock network power | base 16 mW, grade 17.4 mW | 14.09 mW | 14.11 mW (from the stopped run's power check) | | 15.82 mW |
-| power | base under 69 mW, grade under 75 mW | 65.19 mW | 65.31 mW (from the stopped run's power check) | 65.34 mW | 72.12 mW |
+| clock network power | base 16 mW, grade 17.4 mW | 14.09 mW | 14.11 mW | | 15.82 mW |
+| power | base under 69 mW, grade under 75 mW | 65.19 mW | 65.31 mW | 65.34 mW | 72.12 mW |
 | scan | 8 balanced chains, spare flops in them | 818 or 819 flops, shift simulated | shift simulated | shift simulated | 817 flops, shift simulated |
-| ECO size | 4% of cells, hold buffers under 10% | | 1.55% touched, 16 hold buffers | | |
-| fix | no cell added, removed, moved or resized | | | 0 of each; 103 nets rerouted | |
-| static IR drop | 3% per rail | 0.070% | not judged yet | 0.070% | 0.103% |
-| DRC, LVS, antennas, routing | clean | clean | LVS, antennas and routing clean; DRC not finished | clean | clean |
+| ECO size | 4% of cells, hold buffers under 10% | | 1.91% (sign-off: 178 added, 358 resized, 166 moved); 570 cells, 1.55%, each counted once (own check); 16 hold buffers | | |
+| fix | no cell added, removed, moved or resized | | | 0 of each; 103 nets rerouted by the fix (107 by sign-off's count) | |
+| static IR drop | 3% per rail | 0.070% | 0.070% | 0.070% | 0.103% |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | clean |
 
 ## Status
 
-Run release-1.6 gave SIGNOFF PASS for `base` (29 checks) and for the
-speed grade `sorong_pcl_125` (29 checks), and every own check of theirs
-passed. So did the fix revision `fix` (30 checks), made from the ECO's
-database, and `make dropin` with its fault run. The ECO is not signed off
-by this run: the kernel stopped its sign-off for lack of memory, and run
-again alone on the same databases it had passed 22 checks (lock, design,
-size, structure, placement, crossings, equiv, antenna, frozen, grid,
-routing, lvs, parasitics, electrical, slack, corners, exceptions,
-constrained, clocks, sdc, macros, power) when this record was written,
-with bench, coverage, mutants, the gate-level runs, rtl, IR drop and DRC
-still running (runs/release-1.6.rst). Its own checks (`make eco-frozen`,
-`make spares-frozen`, the scan shift and the reset simulations) passed.
-signoff/pending is empty.
+Run release-1.6b, one `make signoff` of the release commit from a clean
+clone and an empty build folder, exited 0. It gave SIGNOFF PASS for `base`
+(29 checks), the ECO revision `eco` (30), the fix revision `fix` (30),
+made from the ECO's database, and the speed grade `sorong_pcl_125` (29).
+Every own check passed and each fault run failed as it must; `make
+g125-bench-115`, `make dropin` and `make dropin-fault` passed
+(runs/release-1.6.rst). signoff/pending is empty.
 
 Closed in release 1.6:
 
@@ -112,19 +106,21 @@ Closed in release 1.6:
   `qm_clk` stopped, in every revision (finding 24).
 - The grade's clock pins are within 150 ps at typical (120.6 ps), so the
   grade is signed off at the release commit.
+- Every level is signed off by one run of the release commit: the run of
+  bc23d12 lost the ECO's sign-off to the kernel's out-of-memory killer with
+  eight tools in each of four sign-off runs; with four tools each, run
+  release-1.6b passed whole (runs/release-1.6.rst).
 
 Open and weak points:
 
-- Run release-1.6 was not one clean pass: the kernel stopped the ECO's
-  sign-off for lack of memory while four sign-off runs went side by side
-  with up to eight tools each, so `make signoff` exited 2. The ECO's
-  sign-off was run again alone on the same databases in the same build
-  folder (runs/release-1.6.rst). The head limits each sign-off run to four
-  tools at once (Makefile, `SIGNOFF_FLAGS`); no whole run of that setting
-  exists.
+- `make signoff` needs nearly all of a 48 GB machine: in run release-1.6b
+  the available memory fell to 1,000 MB (47,326 MB used of 48,327 MB,
+  sampled by `free` every 15 to 60 s) while the four sign-off runs' DRC
+  decks went side by side. `SIGNOFF_FLAGS` sets the tools that each sign-off run starts at
+  once; no whole run with fewer than four exists.
 - The hold margins are thin: +0.012 ns at fast in the base (40 ps
-  uncertainty) and in the ECO's flow report, +0.016 ns in the fix and
-  +0.019 ns in the grade (60 ps).
+  uncertainty), +0.016 ns in the ECO and the fix and +0.019 ns in the
+  grade (60 ps).
 - The grade's RTL differs from the fix's by one patch. Every register
   takes the same value at every clock edge, which the patched bench shows
   at 8.695 ns and at 8.0 ns; no sequential equivalence proof between the
