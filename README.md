@@ -52,7 +52,7 @@ rebuilds the same way (runs/release-1.3.rst, runs/release-1.2.rst,
 runs/release-1.1.rst). Release 1.0 is described in runs/release-1.0.rst.
 eco/g125_reset.patch ran in the grade's build from commit 9454055 to
 6d26d4d; its change is now in rtl/. The commits after 23b51b0 change only
-README.md, runs/ and doc/verification.rst.
+README.md, runs/, doc/verification.rst and doc/integration.rst.
 
 ## Targets and results
 
