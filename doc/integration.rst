@@ -215,11 +215,13 @@ and the ECO's arrivals in ``make clock-report`` are within 0.006 ns of the
 base's (release-1.6b).
 
 Each clock pin meets one ``sg13g2_buf_16``. Port buffers start at size 2
-and repair sizes them (release-1.4): every output is driven by a
-``sg13g2_buf_1`` (218) or ``sg13g2_buf_2`` (9). Hold repair has put a delay
-cell (``sg13g2_dlygate4sd3_1``) at 82 of the deframer and scan inputs, ahead
-of their buffer, and the other inputs meet one ``sg13g2_buf_1`` (89),
-``sg13g2_buf_2`` (33), ``sg13g2_buf_4`` (1) or ``sg13g2_buf_8`` (3).
+and repair sizes them. In the routed base of release-1.6b every output is
+driven by a ``sg13g2_buf_1`` (218) or ``sg13g2_buf_2`` (9). Hold repair has
+put a delay cell (``sg13g2_dlygate4sd3_1``) as the one gate on 78 inputs
+(75 of the deframer's, 2 scan inputs and one of the congestion bus; one of
+them also has an antenna diode), and the other inputs meet one
+``sg13g2_buf_1`` (98), ``sg13g2_buf_2`` (24), ``sg13g2_buf_4`` (2) or
+``sg13g2_buf_8`` (6).
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, so the chip needs no synchronizer of its own.
