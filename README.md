@@ -207,8 +207,8 @@ drop-in check, `make g125-bench-115` (its RTL under the bench at 8.695 ns)
 and every check of its whole sign-off but lock, design, bench and the early
 constraint checks, its mutants and coverage among them; `make signoff` runs
 them.
-It took 45 minutes (2,720 s) on a clean clone of commit bc23d12, with
-an empty HOME, beside the release-1.6 run, which held most of the cores.
+It took 35 minutes (2,124 s) on a clean clone of commit 263d6dc (the
+release commit and its records), with an empty HOME, alone on the machine.
 
 | target | what it makes |
 |---|---|
