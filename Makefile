@@ -327,7 +327,7 @@ include scripts/fix_function.mk
 include scripts/fix_layout.mk
 include scripts/grade.mk
 
-own-checks: scan-shift scan-shift-fault sram-pin-reset sram-pin-reset-fault reset-sim reset-sim-fault \
+own-checks: scan-shift scan-shift-fault scan-tie-fault sram-pin-reset sram-pin-reset-fault reset-sim reset-sim-fault \
 	reset-sim-routed reset-sim-routed-fault utilization utilization-fault clock-report clock-report-fault \
 	clock-cells clock-cells-fault
 
@@ -353,8 +353,8 @@ signoff:
 	exit $$status
 
 # CI: the flow through global placement and its checks
-ci: ci-signoff ci-flow early check-floorplan check-floorplan-fault ci-fix fix-bench-fault ci-g125 g125-early
-	@echo "ci: 9 passed, 0 failed"
+ci: ci-signoff scan-tie-fault ci-flow early check-floorplan check-floorplan-fault ci-fix fix-bench-fault ci-g125 g125-early
+	@echo "ci: 10 passed, 0 failed"
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4

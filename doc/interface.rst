@@ -128,6 +128,12 @@ port              meaning
 ``scan_out``      eight scan chain outputs
 ================  ==========================================================
 
+The chains are stitched in the layout. In the RTL every bit of ``scan_out``
+is tied low and reads 0 at all times, whatever the other inputs, in
+operation, in reset, with ``test_mode`` at 1 and with ``scan_en`` at 1. In
+the layout's netlist chain i starts at ``scan_in[i]`` and ends at
+``scan_out[i]``.
+
 Throughput
 ~~~~~~~~~~
 

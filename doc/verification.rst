@@ -8,7 +8,7 @@ plan and the interface document, not from the RTL. It runs in Verilator
 ``core_clk`` takes its period from ``+period_ns`` (8.695 ns) and ``qm_clk``
 runs at 10.0 ns, started 3.37 ns late so that its edges drift against the core
 edges. ``scan_en`` is held at 0, and ``test_mode`` is 0 except in one stretch of
-the ``qm_reset`` run.
+the ``qm_reset`` run, in all but the ``scan_tie`` run (below).
 
 Testbench
 ---------
@@ -144,7 +144,32 @@ run                     what it checks                                          
 ``+test=formats``       as above, another draw
 ``+seed=3``
 ``+test=fcs +seed=4``   as above, another draw
+``+test=scan_tie``      ``scan_out`` reads 0 at every edge of both clocks and   none
+                        1 ns after each ``core_clk`` edge, with ``scan_in``
+                        random: 400 words of traffic, 200 with ``test_mode``
+                        at 1, then 900 cycles of shift (``scan_en`` at 1)
+                        and 20 one-cycle captures; RTL only (below)
 ======================  ======================================================  =========
+
+The ``scan_tie`` run is the thirteenth. sign-off allows a bench twelve runs,
+which the design's bench list takes, and runs every listed run on the
+netlists too, where the chains are stitched and ``scan_out`` carries each
+chain's last flop, so the run stands in signoff/block.toml as an extra
+bench of the same top. sign-off runs an extra bench in its mutants and
+coverage checks, where every run must pass with no mutant on, and not in
+its bench or gate-level checks; it does not count at a release. Until the
+shift starts, the traffic of the run is checked against the model as in
+the other runs; in shift only ``scan_out`` is judged, because ``scan_en``
+turns every clock gate on and disables the SRAMs. The run reads
+``scan_out`` at least four times a cycle and fails if it read fewer.
+
+``make scan-tie-fault``, in CI, builds the bench with Verilator on a copy of
+the RTL with tb/faults/scan_out_tied_high.patch, which ties ``scan_out[0]``
+high, and the ``scan_tie`` run must fail there with ``scan_out = 00000001``.
+sign-off's own fault check cannot hold this fault: with the patch as a
+``[[fault]]`` failing ``mutants`` and then ``coverage``, it reported the
+failing run of the extra bench as an error run of that check, not as an
+item that went from pass to fail, so the fault item failed both times.
 
 The findings are numbered as in the design review. Each run prints a
 ``REVIEW`` line for every finding it covers. Findings 10 to 12 concern the
@@ -320,7 +345,8 @@ Not checked
 -----------
 
 Scan shift and the scan chains are left to the scan simulation, and
-``scan_en`` stays 0 in every run. These cases, whose outcome the plan gives,
+``scan_en`` stays 0 in every run but ``scan_tie``, which judges only
+``scan_out`` while it is 1. These cases, whose outcome the plan gives,
 are not driven:
 
 * a table entry with bad parity and its valid bit clear, and two entries

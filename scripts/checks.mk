@@ -9,7 +9,7 @@ STDCELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_VERILOG := $(SRAM_DIR)/verilog
 TIME_LIMIT := timeout 1200
 
-.PHONY: scan-shift scan-shift-fault reset-sim reset-sim-fault reset-sim-routed reset-sim-routed-fault \
+.PHONY: scan-shift scan-shift-fault scan-tie-fault reset-sim reset-sim-fault reset-sim-routed reset-sim-routed-fault \
 	sram-pin-reset sram-pin-reset-fault
 
 # Netlist of a flow database, written into the checks folder
@@ -146,3 +146,43 @@ sram-pin-reset-fault: $(SYNTH_NETLIST) scripts/sram_pin_reset.py scripts/netlist
 	grep -qF "asynchronous reset on $$(cat $(CHECKS)/sram_pin_fault.flop) " $(CHECKS)/logs/sram_pin_reset_fault.log
 	grep -q '^sram-pin-reset: FAIL' $(CHECKS)/logs/sram_pin_reset_fault.log
 	@echo "sram-pin-reset-fault: the check failed on the reset flop, as it must"
+
+# Bench fault runs
+
+# The bench built as sign-off builds it, with the kit's SRAM models and the
+# project's clock gate model, for the fault runs of the bench (scan-tie-fault
+# here, fix-bench-fault in scripts/fix_function.mk). The simulation code is
+# compiled without optimization, because one generated file of about 20 MB
+# took 15 to 25 minutes to compile with it.
+BENCH_MODELS := $(RESET_SIM_MODELS) scripts/scan_cells.v
+BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j 4 \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" --top-module sorong_pcl_tb -o bench
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# $(1) target, $(2) folder, $(3) RTL files, $(4) bench files, $(5) run, $(6)
+# the error line that the failing run must print, as a grep pattern
+define bench_fault
+	$(BENCH_VERILATOR) --Mdir $(2)/obj $(BENCH_MODELS) $(3) $(4) > $(2)/build.log 2>&1 || \
+		{ tail -20 $(2)/build.log; echo "$(1): FAIL, the bench did not build"; exit 1; }
+	timeout 600 $(2)/obj/bench +verilator+seed+1 +test=$(5) +period_ns=8.695 > $(2)/$(5).log 2>&1 || true
+	grep -m 4 '^ERROR' $(2)/$(5).log
+	grep '^BENCH FAIL' $(2)/$(5).log
+	! grep -q '^BENCH PASS' $(2)/$(5).log
+	grep -q '$(6)' $(2)/$(5).log
+endef
+
+# The bench's scan_tie run holds the RTL's scan_out at 0 in every mode, and
+# sign-off runs it as an extra bench, with its mutants and coverage. It must
+# fail on a copy of the RTL with tb/faults/scan_out_tied_high.patch applied.
+SCAN_TIE := $(CHECKS)/scan_tie
+SCAN_TIE_ERROR := ^ERROR scan_tie cycle [0-9]*: scan_out = 00000001 at .*not tied low$$
+
+scan-tie-fault: tb/faults/scan_out_tied_high.patch $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES)
+	rm -rf $(SCAN_TIE)
+	mkdir -p $(SCAN_TIE)/src
+	cp -r rtl $(SCAN_TIE)/src/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(SCAN_TIE)/src \
+		-i $(CURDIR)/tb/faults/scan_out_tied_high.patch > /dev/null
+	$(call bench_fault,scan-tie-fault,$(SCAN_TIE),$(addprefix $(SCAN_TIE)/src/,$(RTL_FILES)),$(BENCH_FILES),scan_tie,$(SCAN_TIE_ERROR))
+	@echo "scan-tie-fault: the scan_tie run failed on scan_out[0] tied high, as it must"

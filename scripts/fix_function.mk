@@ -33,27 +33,15 @@ ci-fix: fix-sources
 	signoff run $(SIGNOFF_CONFIG) -D variant=fix --only design,bench,mutants,coverage -j 4 --out build/signoff-ci-fix
 
 # The patched testbench must fail its formats run on the frozen RTL, where
-# link-management frames still hit. Built as sign-off builds the bench, except
-# that the simulation code is compiled without optimization, because one
-# generated file of about 20 MB took 15 to 18 minutes to compile with it.
+# link-management frames still hit. Built as scripts/checks.mk builds the
+# bench for its fault runs.
 FIX_FAULT := $(FIX_BUILD)/fault
-FIX_FAULT_MODELS := $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
-	RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(SRAM_DIR)/verilog/$(m).v) \
-	scripts/scan_cells.v
+FIX_FAULT_ERROR := ^ERROR formats .*miss 0, expected frame [0-9]*: [03] f[0-9a-f]* [0-9] 1$$
 FIX_BASE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FIX_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FIX_DESIGN)"))["bench"]["files"]))')
 
 fix-bench-fault: fix-sources
 	rm -rf $(FIX_FAULT)
 	mkdir -p $(FIX_FAULT)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
-		--Mdir $(FIX_FAULT)/obj --top-module sorong_pcl_tb -o bench \
-		$(FIX_FAULT_MODELS) $(FIX_BASE_RTL) $(FIX_BENCH_FILES) > $(FIX_FAULT)/build.log 2>&1 || \
-		{ tail -20 $(FIX_FAULT)/build.log; echo "fix-bench-fault: FAIL, the bench did not build"; exit 1; }
-	timeout 600 $(FIX_FAULT)/obj/bench +verilator+seed+1 +test=formats +period_ns=8.695 > $(FIX_FAULT)/formats.log 2>&1 || true
-	grep -m 4 '^ERROR' $(FIX_FAULT)/formats.log
-	grep '^BENCH FAIL' $(FIX_FAULT)/formats.log
-	! grep -q '^BENCH PASS' $(FIX_FAULT)/formats.log
-	grep -q '^ERROR formats .*miss 0, expected frame [0-9]*: [03] f[0-9a-f]* [0-9] 1$$' $(FIX_FAULT)/formats.log
+	$(call bench_fault,fix-bench-fault,$(FIX_FAULT),$(FIX_BASE_RTL),$(FIX_BENCH_FILES),formats,$(FIX_FAULT_ERROR))
 	@echo "fix-bench-fault: the patched formats run failed on the frozen RTL, as it must"

@@ -152,6 +152,28 @@ module sorong_pcl_tb;
   bit [11:0] offer_queue = 0;
   real offer_edge_time = 0.0;
 
+  // The scan_tie run: scan_out is tied low in the RTL, where the chains are
+  // not stitched yet, so it must read 0 at every edge of both clocks in every
+  // mode. Only that run judges it, because in the layout's netlist chain i
+  // ends at scan_out[i]; sign-off runs it on the RTL alone, as an extra bench.
+  bit scan_tie_run = 0;
+  int scan_tie_checks = 0;
+  int scan_tie_nonzero = 0;
+
+  task automatic check_scan_out(string where);
+    scan_tie_checks++;
+    if (scan_out !== 8'h00) begin
+      scan_tie_nonzero++;
+      model.error($sformatf("scan_out = %b at %s (scan_en %b, test_mode %b), not tied low", scan_out, where,
+                            scan_en, test_mode));
+    end
+  endtask
+
+  always @(posedge core_clk) if (scan_tie_run) check_scan_out("the core_clk rise");
+  always @(negedge core_clk) if (scan_tie_run) check_scan_out("the core_clk fall");
+  always @(posedge qm_clk) if (scan_tie_run) check_scan_out("the qm_clk rise");
+  always @(negedge qm_clk) if (scan_tie_run) check_scan_out("the qm_clk fall");
+
   // one core cycle: check what left, then present the next word
 
   function automatic observed_t observe();
@@ -172,6 +194,10 @@ module sorong_pcl_tb;
     if (checking) begin
       model.check_cycle(cycle, observe());
       if (out_valid && out_port < 4 && cycle >= measure_from && cycle <= measure_to) payload_words++;
+    end
+    if (scan_tie_run) begin
+      check_scan_out("1 ns after a core_clk rise");
+      scan_in = 8'(random.next());
     end
     if (!w.valid) w = '0;
     {in_valid, in_port, in_data, in_lane_valid, in_sof, in_eof, in_fcs_next} = w;
@@ -595,6 +621,7 @@ module sorong_pcl_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     random = new(64'(seed) * 64'd1_000_003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
     model = new(core_period, qm_period, test_name);
+    scan_tie_run = test_name == "scan_tie";
     model.qm_reset_assert(0.0);
     for (int p = 0; p < 4; p++) streams[p] = new(p);
     for (int q = 0; q < 4096; q++) cong_state[q] = 0;
@@ -609,6 +636,7 @@ module sorong_pcl_tb;
       "qm_reset": test_qm_reset();
       "collision": test_collision();
       "linerate": test_linerate();
+      "scan_tie": test_scan_tie();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1739,5 +1767,38 @@ module sorong_pcl_tb;
     end
     settle();
     check_counters();
+  endtask
+
+  // scan_out tied low in operation, in test mode with scan_en low (capture),
+  // and in shift, with scan_in random in every cycle. In shift the other
+  // outputs are not judged: scan_en turns every clock gate on and disables the
+  // SRAMs, which the plan leaves to the scan test.
+
+  task automatic test_scan_tie();
+    standard_setup();
+    random_traffic(400);
+    test_mode = 1;
+    random_traffic(200);
+    settle();
+    test_mode = 0;
+    idle(LATENCY + 2);
+    check_counters();
+
+    checking = 0;
+    test_mode = 1;
+    scan_en = 1;
+    idle(900);
+    for (int k = 0; k < 20; k++) begin
+      scan_en = 0;
+      idle(1);
+      scan_en = 1;
+      idle(30);
+    end
+    scan_en = 0;
+    test_mode = 0;
+
+    $display("scan tie: scan_out read at %0d edges and samples in %0d core cycles, %0d of them not 0",
+             scan_tie_checks, cycle, scan_tie_nonzero);
+    if (scan_tie_checks < 4 * cycle) model.error($sformatf("scan_out read only %0d times in %0d cycles", scan_tie_checks, cycle));
   endtask
 endmodule
