@@ -327,7 +327,7 @@ include scripts/fix_function.mk
 include scripts/fix_layout.mk
 include scripts/grade.mk
 
-own-checks: scan-shift scan-shift-fault scan-tie-fault sram-pin-reset sram-pin-reset-fault reset-sim reset-sim-fault \
+own-checks: scan-shift scan-shift-fault sram-pin-reset sram-pin-reset-fault reset-sim reset-sim-fault \
 	reset-sim-routed reset-sim-routed-fault utilization utilization-fault clock-report clock-report-fault \
 	clock-cells clock-cells-fault
 

@@ -174,7 +174,8 @@ endef
 
 # The bench's scan_tie run holds the RTL's scan_out at 0 in every mode, and
 # sign-off runs it as an extra bench, with its mutants and coverage. It must
-# fail on a copy of the RTL with tb/faults/scan_out_tied_high.patch applied.
+# fail on a copy of rtl/ with tb/faults/scan_out_tied_high.patch applied. CI
+# runs it; it is not one of own-checks, which the grade runs on its own RTL.
 SCAN_TIE := $(CHECKS)/scan_tie
 SCAN_TIE_ERROR := ^ERROR scan_tie cycle [0-9]*: scan_out = 00000001 at .*not tied low$$
 

@@ -134,7 +134,8 @@ Open and weak points:
 
 The project's own checks are `make scan-shift`, `make sram-pin-reset`,
 `make reset-sim`, `make reset-sim-routed`, `make utilization`,
-`make clock-report`, `make clock-cells`, `make clock-power`, for the ECO
+`make clock-report`, `make clock-cells`, `make clock-power`, for the
+bench `make scan-tie-fault`, for the ECO
 `make eco-frozen` and `make spares-frozen`, for the fix `make fix-bench-fault`
 and the scan shift and routed reset simulation on its netlist, and for the
 grade the same checks on its build (`make g125-own-checks`,
@@ -195,7 +196,8 @@ The test command, which CI runs through .ci/run:
     make ci
 
 It runs `signoff run signoff/sorong_pcl.toml --only
-lock,design,bench,mutants,coverage`, the flow through global placement with its
+lock,design,bench,mutants,coverage`, the `scan_tie` run's fault run (`make
+scan-tie-fault`), the flow through global placement with its
 checks (`make ci-flow`), `signoff run --early` on the placed database, the
 floorplan check with its fault run, the fix revision's patched bench,
 coverage and mutants (`make ci-fix`), the patched bench's fault run against
@@ -207,14 +209,16 @@ drop-in check, `make g125-bench-115` (its RTL under the bench at 8.695 ns)
 and every check of its whole sign-off but lock, design, bench and the early
 constraint checks, its mutants and coverage among them; `make signoff` runs
 them.
-It took 35 minutes (2,124 s) on a clean clone of commit 263d6dc (the
-release commit and its records), with an empty HOME, alone on the machine.
+It took 38 minutes (2,302 s) on a clean clone of commit 4a5d3bb (the
+release 1.7 commit), with an empty HOME, while run release-1.7 ran its
+flows on the same machine.
 
 | target | what it makes |
 |---|---|
 | `make place`, `cts`, `groute`, `droute`, `clock-balance`, `post`, `final` | the stages, each saving a database in build/flow |
 | `make gds`, `make views` | build/flow/9_final.gds, and build/flow/views: GDS, LEF, Liberty at slow, typical and fast (one session a corner), netlist, SPEF of each corner, SDC of each mode |
 | `make own-checks` | scan shift, SRAM pin reset, reset simulation, utilization, the clock report and the clock cells, each check with its fault run |
+| `make scan-tie-fault` | the bench's `scan_tie` run on a copy of the base RTL with tb/faults/scan_out_tied_high.patch, which must fail (in CI, not in `make signoff`) |
 | `make clock-power` | the clock network power from a finished sign-off run |
 | `make area-breakdown` | a report: the routed base's standard-cell area by cause, spares in a row of their own, from its stage databases (build/flow/reports/area_breakdown.tsv) |
 | `make eco`, `make eco-views` | the ECO revision in build/eco, from the routed base, and its views |
@@ -241,7 +245,7 @@ release commit and its records), with an empty HOME, alone on the machine.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | testbench and reference model |
+| tb/ | testbench and reference model; tb/faults holds the RTL fault of `make scan-tie-fault` |
 | constraints/ | SDC for `func` and `shift`, the ECO's and the speed grade's |
 | eco/ | the fix revision's patches of the RTL and bench, the speed grade's RTL patch, and their design files; eco/g125_reset.patch is not used by the build (below) |
 | flow/ | one script per stage, the spares, the ECO, the fix, CI checks |
