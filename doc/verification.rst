@@ -180,9 +180,10 @@ Mutants and coverage
 --------------------
 
 ``signoff run signoff/sorong_pcl.toml --only mutants,coverage`` judges the
-twelve runs on the RTL. Both checks need only the sources and run in CI.
-The figures below are run release-1.6b's, on the RTL of commit bc23d12
-(the release commit 23b51b0 carries the same RTL and bench).
+twelve runs and the ``scan_tie`` run on the RTL. Both checks need only the
+sources and run in CI. The figures below are run release-1.7's (commit
+4a5d3bb, whose RTL is that of bc23d12), equal to run release-1.6b's, which
+had no ``scan_tie`` run.
 
 ===========================  ==========  ========  ==================================
 figure                       bar         result    counted
@@ -334,7 +335,7 @@ the same bench on the grade's RTL at 8.695 ns as well, with sign-off's
 design, bench, mutants and coverage checks, so that both benches are seen
 to pass unchanged on it.
 
-In run release-1.6b (commit 23b51b0, the RTL of bc23d12) all twelve runs passed on the grade's
+In run release-1.7 (commit 4a5d3bb, the RTL of bc23d12) all twelve runs passed on the grade's
 RTL at 8.0 ns, with 16.0 Gb/s, two lookups a cycle and a latency of 13
 cycles in every run, and sign-off's mutants (30 of 30, 19 of 20, survivor
 91 as above) and coverage (lines 100%, branches 99.56%) were judged at

@@ -118,3 +118,7 @@ release-1.6b,final (base at 23b51b0; sign-off PASS; 705491 um2 of cells; make si
 release-1.6b,ECO (sign-off PASS; 570 cells touched by the own check; 1.91% by sign-off's count; 16 hold buffers),0.157,0.000,0.016,0,0,
 release-1.6b,fix (sign-off PASS; no cell added removed moved or resized; 103 nets rerouted; 107 by sign-off's count),0.157,0.000,0.016,0,0,
 release-1.6b,final (grade; sign-off PASS; 730401 um2 of cells; clock pin 120.6 ps at typical),0.087,0.000,0.019,0,0,2161303
+release-1.7,final (base at 4a5d3bb; sign-off PASS; 705491 um2 of cells; make signoff exit 2 from the grade's scan-tie-fault),0.120,0.000,0.012,0,0,2136393
+release-1.7,ECO (sign-off PASS; 570 cells touched by the own check; 1.91% by sign-off's count; 16 hold buffers),0.157,0.000,0.016,0,0,
+release-1.7,fix (sign-off PASS; no cell added removed moved or resized; 103 nets rerouted; 107 by sign-off's count),0.157,0.000,0.016,0,0,
+release-1.7,final (grade; sign-off PASS; 730401 um2 of cells; clock pin 120.6 ps at typical),0.087,0.000,0.019,0,0,2161303

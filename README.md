@@ -13,12 +13,40 @@ the block's own timing.
 
 ![routed speed grade](runs/grade-125.png)
 
-The picture is the speed grade of run release-1.6b (`make g125-image`): the
+The picture is the speed grade of runs release-1.6b and release-1.7, which
+drew it byte for byte alike (`make g125-image`): the
 table banks in two columns on the flanks with their channels, the bitmaps at
 the south of the centre, and the cell density (red is dense) under the north
 edge, which carries the word streams and descriptors. The east edge has
 `qm_clk` and the congestion bus, the south edge scan. The 115 MHz base is
-runs/routed.png (`make routed-image`, run release-1.6b).
+runs/routed.png (`make routed-image`, runs release-1.6b and release-1.7).
+
+## Release 1.7
+
+Release 1.7 adds one test and changes no design file. `scan_out` is tied
+low in the RTL until the chains are stitched in the layout, and a one-line
+change of that tie passed every test in CI. The bench's `scan_tie` run reads
+`scan_out` at every edge of both clocks, in operation, test mode and shift,
+and `make scan-tie-fault`, in CI, shows it failing on `scan_out[0]` tied
+high (doc/verification.rst, Runs). The run is an extra bench in
+signoff/block.toml, which sign-off runs in its mutants and coverage checks
+on the RTL, because the design's twelve runs are the most that sign-off
+allows and its gate-level runs see the stitched chains. rtl/, constraints/,
+flow/ and eco/ are release 1.6's; the Makefile and scripts/ gain the fault
+run, which shares its bench build with `make fix-bench-fault`
+(runs/release-1.7.rst).
+
+Release 1.7 is commit 754d1f1. Its run, release-1.7, is `make signoff` of
+4a5d3bb in a clean clone with an empty build folder; 754d1f1 differs from
+4a5d3bb only in taking `make scan-tie-fault` out of own-checks, a comment
+and the README.
+
+| run | what ran | result |
+|---|---|---|
+| release-1.7 | `make signoff` of 4a5d3bb from a clean clone and an empty build folder | exit 2 in 2 h 06 min: SIGNOFF PASS for base (29 checks), eco (30), fix (30) and sorong_pcl_125 (29), with every figure and both pictures equal to release-1.6b's; `make g125-bench-115`, `make dropin`, `make dropin-fault` and every own check passed but `make scan-tie-fault` in the grade's own checks, which did not build on the grade's file list |
+| release-1.7-own | `make own-checks` and `make g125-own-checks` of 754d1f1 on run release-1.7's databases | exit 0 for both: every own check of base and grade passed and each fault run failed as it must |
+
+The commits after 754d1f1 change only README.md, runs/ and doc/.
 
 ## Release 1.6
 
@@ -51,23 +79,22 @@ from a clean checkout of it (runs/release-1.4.rst). Release 1.3 is commit
 rebuilds the same way (runs/release-1.3.rst, runs/release-1.2.rst,
 runs/release-1.1.rst). Release 1.0 is described in runs/release-1.0.rst.
 eco/g125_reset.patch ran in the grade's build from commit 9454055 to
-6d26d4d; its change is now in rtl/. The commits after 23b51b0 change only
-README.md, runs/, doc/verification.rst and doc/integration.rst.
+6d26d4d; its change is now in rtl/.
 
 ## Targets and results
 
 The RTL of base and eco is that of commit 190373f (RTL freeze) with the
 mends of commit 1639a4a. The fix's is that RTL with eco/fix_rtl.patch, and
 the grade's that with eco/g125_rtl.patch as well, applied by make to
-copies. Every figure comes from run release-1.6b (runs/release-1.6.rst),
-whose base, fix and grade figures equal run release-1.6's, and
+copies. Every figure comes from run release-1.7 (runs/release-1.7.rst),
+whose figures equal run release-1.6b's to the last digit, and
 runs/signoff.csv holds its recorded sign-off figures.
 
 | target | specification | base | eco | fix | sorong_pcl_125 |
 |---|---|---|---|---|---|
 | clock | 115 MHz; grade 125 MHz | 8.695 ns | 8.695 ns | 8.695 ns | 8.0 ns |
 | throughput, lookups, latency | 14.7 Gb/s (grade 15.97), 2 per cycle, 13 cycles fixed | 14.721 Gb/s, 2, 13 in every run | same RTL | patched bench, the same | 16.0 Gb/s, 2, 13 in every run |
-| bench | every run passes | 12 of 12 | same RTL | 12 of 12 (patched bench) | 12 of 12 at 8.0 ns (patched bench), and at 8.695 ns |
+| bench | every run passes | 12 of 12, and `scan_tie` (RTL) | same RTL | 12 of 12 (patched bench), and `scan_tie` | 12 of 12 at 8.0 ns (patched bench), and at 8.695 ns; `scan_tie` at 8.0 ns |
 | mutants, coverage | 26 of 30 and 14 of 20, 90% | 30 of 30, 19 of 20, lines 100%, branches 99.56% | same RTL | 30 of 30, 19 of 20, lines 100%, branches 99.56% | 30 of 30, 19 of 20, lines 100%, branches 99.56% |
 | setup, slow, both modes | 0 ns WNS | +0.120 ns | +0.157 ns | +0.157 ns | +0.087 ns |
 | hold, slow and fast, both modes | 0 ns WNS (base 40 ps, others 60 ps uncertainty) | +0.012 ns | +0.016 ns | +0.016 ns | +0.019 ns |
@@ -90,13 +117,23 @@ runs/signoff.csv holds its recorded sign-off figures.
 
 ## Status
 
-Run release-1.6b, one `make signoff` of the release commit from a clean
-clone and an empty build folder, exited 0. It gave SIGNOFF PASS for `base`
-(29 checks), the ECO revision `eco` (30), the fix revision `fix` (30),
-made from the ECO's database, and the speed grade `sorong_pcl_125` (29).
-Every own check passed and each fault run failed as it must; `make
-g125-bench-115`, `make dropin` and `make dropin-fault` passed
-(runs/release-1.6.rst). signoff/pending is empty.
+Run release-1.7, one `make signoff` of commit 4a5d3bb from a clean clone
+and an empty build folder, gave SIGNOFF PASS for `base` (29 checks), the
+ECO revision `eco` (30), the fix revision `fix` (30), made from the ECO's
+database, and the speed grade `sorong_pcl_125` (29), and exited 2: `make
+scan-tie-fault`, then one of own-checks, did not build in the grade's own
+checks. Every other own check passed and each fault run failed as it must;
+`make g125-bench-115`, `make dropin` and `make dropin-fault` passed.
+Release 1.7 (754d1f1) runs `make scan-tie-fault` in CI alone, and its own
+checks of base and grade passed on the run's databases
+(runs/release-1.7.rst). No whole `make signoff` of 754d1f1 exists.
+signoff/pending is empty.
+
+Closed in release 1.7:
+
+- `scan_out` of the RTL is read by a test: the bench's `scan_tie` run
+  (13,352 reads in 2,818 cycles at 8.695 ns) fails on any bit of the tie
+  changed to 1, which `make scan-tie-fault` shows for bit 0.
 
 Closed in release 1.6:
 
@@ -115,8 +152,8 @@ Open and weak points:
 
 - `make signoff` needs nearly all of a 48 GB machine: in run release-1.6b
   the available memory fell to 1,000 MB (47,326 MB used of 48,327 MB,
-  sampled by `free` every 15 to 60 s) while the four sign-off runs' DRC
-  decks went side by side. `SIGNOFF_FLAGS` sets the tools that each sign-off run starts at
+  sampled by `free` every 15 to 60 s), and in run release-1.7 to 1,734 MB
+  (every 30 s), while the four sign-off runs' DRC decks went side by side. `SIGNOFF_FLAGS` sets the tools that each sign-off run starts at
   once; no whole run with fewer than four exists.
 - The hold margins are thin: +0.012 ns at fast in the base (40 ps
   uncertainty), +0.016 ns in the ECO and the fix and +0.019 ns in the
@@ -125,6 +162,12 @@ Open and weak points:
   takes the same value at every clock edge, which the patched bench shows
   at 8.695 ns and at 8.0 ns; no sequential equivalence proof between the
   two RTLs was run.
+- The `scan_tie` run is an extra bench, which sign-off does not count at a
+  release (`signoff run --release`, not used here), and sign-off's
+  `[[fault]]` cannot hold its fault: a failing extra bench run is an error
+  run of mutants and coverage, not an item that fails, so the fault run is
+  the project's `make scan-tie-fault`. The fix and the grade run the base
+  bench's `scan_tie` run (block.toml names tb/), not the fix's patched bench.
 - The bench's power-up case with `qm_clk` held still fails on the RTL
   before the mend only from a start of all ones, which sign-off's
   gate-level runs use; the RTL runs start from zeros.
