@@ -145,6 +145,6 @@ CI preflight
 ------------
 
 ``.ci/run`` with an empty HOME on a clean clone of 4a5d3bb passed
-(``ci: 10 passed, 0 failed``) in 2,302 s, beside run release-1.7. Commit
-754d1f1 changes only the own-checks list, which CI does not run, a comment
-and the README.
+(``ci: 10 passed, 0 failed``) in 2,302 s, beside run release-1.7, and on a
+clean clone of f780a7b (754d1f1 with these records) in 2,379 s, alone on
+the machine.

@@ -252,9 +252,8 @@ drop-in check, `make g125-bench-115` (its RTL under the bench at 8.695 ns)
 and every check of its whole sign-off but lock, design, bench and the early
 constraint checks, its mutants and coverage among them; `make signoff` runs
 them.
-It took 38 minutes (2,302 s) on a clean clone of commit 4a5d3bb (the
-release 1.7 commit), with an empty HOME, while run release-1.7 ran its
-flows on the same machine.
+It took 40 minutes (2,379 s) on a clean clone of commit f780a7b (the
+release 1.7 records), with an empty HOME, alone on the machine.
 
 | target | what it makes |
 |---|---|
